@@ -50,12 +50,9 @@ module mla_scale_max (
   assign slice_max = larger(pair_max[0], pair_max[1]);
   assign group_max = pair_first ? slice_max : larger(emax[pair_group], slice_max);
 
+  // Keep the maxima through a core reset, as the weights are kept
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int g = 0; g < 4; g++) begin
-        emax[g] <= 8'd0;
-      end
-    end else if (pair_valid) begin
+    if (pair_valid) begin
       emax[pair_group] <= group_max;
     end
   end

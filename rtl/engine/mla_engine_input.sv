@@ -1,0 +1,298 @@
+// Input port, pacing and head credits
+
+module mla_engine_input (
+  input  logic         clk,
+  input  logic         rst_port_n,
+  input  logic         rst_core_n,
+  input  logic         scan_en,
+  input  logic         mbist_en,
+  input  logic         bist_mode,
+
+  // stream port
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic [2:0]   in_kind,
+  input  logic [2:0]   in_head,
+  input  logic [8:0]   in_addr,
+
+  // scheduler
+  input  logic         walk_open,
+  input  logic         pair_first,
+  input  logic         pair_last,
+  input  logic         pair_diag,
+  output logic         pair_issue,
+  output logic         tile_freed,
+  output logic         latent_idle,
+
+  // buffer releases from the heads
+  input  logic [7:0]   lat_free,
+  input  logic [7:0]   qry_free,
+
+  // issue register, first stage of the broadcast
+  output logic         bc_valid,
+  output logic [270:0] bc_beat,
+  output logic [3:0]   bc_pair
+);
+
+  localparam logic [2:0] KIND_LATENT = 3'd0;
+  localparam logic [2:0] KIND_QUERY  = 3'd1;
+  localparam logic [2:0] KIND_QSCALE = 3'd2;
+  localparam logic [2:0] KIND_WEIGHT = 3'd3;
+  localparam logic [2:0] KIND_WSCALE = 3'd4;
+
+  // Skid buffer. Every beat enters the capture register, and the older
+  // beat moves to the skid register when the decoder cannot take it.
+  logic         in_ready_q;
+  logic         in_take;
+  logic         capture_valid;
+  logic         skid_valid;
+  logic [270:0] capture_beat;
+  logic [270:0] skid_beat;
+  logic         take;
+
+  assign in_ready = in_ready_q & rst_port_n;
+  assign in_take = in_valid & in_ready;
+
+  logic capture_clk;
+  logic skid_clk;
+  logic skid_load;
+
+  assign skid_load = in_take & capture_valid & !(take & !skid_valid);
+
+  mla_clock_gate u_capture_gate (
+    .clk    (clk),
+    .en     (in_take),
+    .test_en(scan_en),
+    .gclk   (capture_clk)
+  );
+
+  mla_clock_gate u_skid_gate (
+    .clk    (clk),
+    .en     (skid_load),
+    .test_en(scan_en),
+    .gclk   (skid_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_beat <= {in_kind, in_head, in_addr, in_data};
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= capture_beat;
+  end
+
+  logic capture_valid_next;
+  logic skid_valid_next;
+
+  always_comb begin
+    capture_valid_next = capture_valid;
+    skid_valid_next = skid_valid;
+    if (in_take) begin
+      capture_valid_next = 1'b1;
+      if (skid_load) begin
+        skid_valid_next = 1'b1;
+      end
+    end else if (take) begin
+      if (skid_valid) begin
+        skid_valid_next = 1'b0;
+      end else begin
+        capture_valid_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      capture_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      capture_valid <= capture_valid_next;
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= !skid_valid_next & !mbist_en;
+    end
+  end
+
+  // Decode the oldest beat
+  logic         head_valid;
+  logic [270:0] head_beat;
+  logic [2:0]   beat_kind;
+  logic [2:0]   beat_head;
+
+  assign head_valid = skid_valid | capture_valid;
+  assign head_beat = skid_valid ? skid_beat : capture_beat;
+  assign beat_kind = head_beat[270:268];
+  assign beat_head = head_beat[267:265];
+
+  logic [1:0] pace;
+  logic       tile_active;
+  logic [6:0] latent_beat;
+  logic [1:0] latent_credit;
+  logic [7:0] query_full;
+  logic       send;
+  logic       pair_send;
+
+  // Pick what to do with it
+  always_comb begin
+    take = 1'b0;
+    send = 1'b0;
+    pair_send = 1'b0;
+    if (head_valid && pace == 2'd0 && !bist_mode) begin
+      case (beat_kind)
+        KIND_LATENT: begin
+          if (tile_active) begin
+            take = 1'b1;
+            send = 1'b1;
+          end else if (!walk_open) begin
+            take = 1'b1;
+          end else if (latent_credit != 2'd0) begin
+            pair_send = 1'b1;
+          end
+        end
+        KIND_QUERY, KIND_QSCALE: begin
+          if (!query_full[beat_head]) begin
+            take = 1'b1;
+            send = 1'b1;
+          end
+        end
+        KIND_WEIGHT, KIND_WSCALE: begin
+          take = 1'b1;
+          send = 1'b1;
+        end
+        default: begin
+          take = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign pair_issue = pair_send;
+
+  // Pace beats to the head memories
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      pace <= 2'd0;
+    end else if (send && beat_kind == KIND_WEIGHT) begin
+      pace <= 2'd1;
+    end else if (send && (beat_kind == KIND_QUERY || beat_kind == KIND_WSCALE)) begin
+      pace <= 2'd3;
+    end else if (pace != 2'd0) begin
+      pace <= pace - 2'd1;
+    end
+  end
+
+  // Count the beats of a latent tile
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      tile_active <= 1'b0;
+      latent_beat <= '0;
+    end else if (pair_send) begin
+      tile_active <= 1'b1;
+      latent_beat <= '0;
+    end else if (send && beat_kind == KIND_LATENT) begin
+      latent_beat <= latent_beat + 7'd1;
+      if (latent_beat == 7'd127) begin
+        tile_active <= 1'b0;
+      end
+    end
+  end
+
+  // Latent credits. A tile is free when every head has released it, and
+  // heads release tiles in order, so one count of pending releases a head
+  // and one shared count of free buffers are enough.
+  logic [1:0] pending [8];
+  logic [7:0] pending_any;
+  logic       all_released;
+
+  for (genvar head = 0; head < 8; head++) begin : g_pending
+    assign pending_any[head] = pending[head] != 2'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        pending[head] <= 2'd0;
+      end else begin
+        pending[head] <= pending[head] + {1'b0, lat_free[head]} - {1'b0, all_released};
+      end
+    end
+  end
+
+  assign all_released = &pending_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      latent_credit <= 2'd2;
+    end else begin
+      latent_credit <= latent_credit + {1'b0, all_released} - {1'b0, pair_send};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      tile_freed <= 1'b0;
+      latent_idle <= 1'b1;
+    end else begin
+      tile_freed <= all_released;
+      latent_idle <= (latent_credit == 2'd2) && !tile_active && !pair_send;
+    end
+  end
+
+  // Mark a query memory full after 33 beats
+  logic [5:0] query_count [8];
+
+  for (genvar head = 0; head < 8; head++) begin : g_query
+    logic query_beat;
+
+    assign query_beat = send && beat_head == 3'(head)
+                     && (beat_kind == KIND_QUERY || beat_kind == KIND_QSCALE);
+
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        query_count[head] <= '0;
+      end else if (query_beat) begin
+        query_count[head] <= (query_count[head] == 6'd32) ? 6'd0 : query_count[head] + 6'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        query_full[head] <= 1'b0;
+      end else if (query_beat && query_count[head] == 6'd32) begin
+        query_full[head] <= 1'b1;
+      end else if (qry_free[head]) begin
+        query_full[head] <= 1'b0;
+      end
+    end
+  end
+
+  // Issue register
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      bc_valid <= 1'b0;
+      bc_pair <= '0;
+    end else begin
+      bc_valid <= send;
+      bc_pair <= {pair_send, pair_first, pair_last, pair_diag};
+    end
+  end
+
+  logic issue_clk;
+
+  mla_clock_gate u_issue_gate (
+    .clk    (clk),
+    .en     (send),
+    .test_en(scan_en),
+    .gclk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    bc_beat <= head_beat;
+  end
+
+endmodule
