@@ -1,0 +1,108 @@
+include = "signoff/engine.limits.toml"
+design = "design.json"
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/engine_bist.sdc"]
+
+# Drivers and loads of the neighbours, and the budgets of the ports that
+# the specification leaves to the plan
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk", "hclk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Head, hardened, with the views of its own layout
+[[macro]]
+name = "mla_head"
+lef = "build/head/results/asap7/head/base/mla_head.lef"
+gds = "build/head/results/asap7/head/base/6_final.gds"
+lib = { slow = "build/head/results/asap7/head/base/mla_head_WC.lib", typical = "build/head/results/asap7/head/base/mla_head_TC.lib", fast = "build/head/results/asap7/head/base/mla_head_BC.lib" }
+
+# Memories inside every head, with the project's models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Scan is stitched into the placed design
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset is asserted at once and released through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn", "u_ahb.req", "u_bridge.ack"]
+reason = "the fabric reset and the request and acknowledge of the register handshake each enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.rst_port_n", "u_bridge.bridge_reset", "u_sched.busy", "u_sched.done", "u_bist.mbist_done", "u_bist.mbist_fail"]
+reason = "single status bits of the core, brought into hclk for STATUS by two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_word", "u_ahb.req_start", "u_ahb.req_tiles", "u_bridge.ack_rdata"]
+reason = "held stable while the request or acknowledge is high, and loaded only once that has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "mbist_en"]
+reason = "set before a test starts and held through it"
+
+# Power in the virus window of the workload run
+[power]
+workload = "+test=workload +case=tests/cases/workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
+[files]
+synth = "build/engine/synth/mla_engine.v"
+def = "build/engine/results/asap7/engine/base/6_final.def"
+gds = "build/engine/results/asap7/engine/base/6_final.gds"
