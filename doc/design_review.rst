@@ -1,0 +1,211 @@
+Design review
+=============
+
+The plan was reviewed twice from the requirements and the plan alone. Each
+finding below names its failing case, the fix that went into the plan and
+the test or run that covers it. Bench runs are named as in the testbench
+(``+test=NAME``). Figures in the failing cases are the reviewers'
+arithmetic, not measurements.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-1
+     - A latent tile of 128 beats into one single-port 256x128 leaves 128
+       words waiting after 128 cycles.
+     - serious
+     - Each tile is striped over both latent macros, 128 bits of a beat to
+       each. A write buffer of eight words a macro absorbs the
+       expansion's reads.
+     - ``workload``: a latent tile streams at one beat a cycle while
+       expansion reads, checked bit-exact. The head memory has an
+       assertion that its write buffer never overflows.
+   * - DR-2
+     - Twelve macros stack to 715.2 um, more than four 173 um columns.
+     - serious
+     - Four columns of 168 um (two, two, two and four high) and a short
+       fifth column for the two 128x64.
+     - Head floorplan run, held by the floorplan check in CI.
+   * - DR-3
+     - Registered AHB-Lite outputs answer a read with the data of the
+       previous cycle.
+     - serious
+     - The address phase feeds a short decode into the ``hreadyout`` and
+       ``hrdata`` registers.
+     - ``ahb``: back-to-back transfers, IDLE, a read in the first cycle
+       after reset.
+   * - DR-4
+     - The sustained workload toggles the broadcast in under 1% of its
+       cycles and masks many diagonal scores, so it is no power virus.
+     - serious
+     - The virus is a window of at least 100 cycles of an off-diagonal
+       pair with a latent tile streaming and dense nonzero probabilities.
+     - ``workload`` prints the window; power and IR of both levels use it.
+   * - DR-5
+     - At 24 lanes a pair takes 7% more than the scaled goal.
+     - serious
+     - ``LANES`` is 16 or 32.
+     - Trial synthesis records the cells at the chosen ``LANES``;
+       ``workload`` measures ``pair_cycles``.
+   * - DR-6
+     - A core reset between START and its arrival, or a fabric reset alone,
+       leaves a stale or phantom request in the handshake.
+     - serious
+     - Both halves are reset by either reset. Core-domain accesses in core
+       reset get ERROR. The core copies its configuration at START.
+     - ``core_reset``, ``fabric_reset``, ``handshake_reset``.
+   * - DR-7
+     - A beat retires into logic that is entering reset, and a write after
+       ``hresetn`` is dropped while a synchronizer still holds the port.
+     - serious
+     - ``in_ready`` is forced low by the synchronous core reset, and the
+       logic behind the port leaves reset one cycle later. ``hresetn`` is
+       synchronous to ``hclk``.
+     - ``core_reset`` and ``fabric_reset``, with a beat and an access in
+       the first cycle after each reset.
+   * - DR-8
+     - ``out_ready`` low during a drain loses beats in flight, and a long
+       stall breaks the 6-cycle handoff.
+     - serious
+     - Heads drain only against credits from the output FIFO. A head that
+       is not drained holds its last K/V write.
+     - ``stalls``, with the handoff assertion in the head.
+   * - DR-9
+     - The first pair of a query tile multiplies a garbage accumulator by
+       zero, and NaN survives.
+     - serious
+     - The first pair writes O and l without reading.
+     - Gate-level simulation from all-ones and random starts.
+   * - DR-10
+     - The power estimate left out each SRAM's Liberty power.
+     - serious
+     - Estimate corrected. IR shares set to 1.0% for the head and 1.4% for
+       the engine at measured power.
+     - IR runs of both levels on the virus window.
+   * - DR-11
+     - A head tree of four levels and a clock gate needs about 280 ps,
+       more than its first share.
+     - serious
+     - Shares set to 270 ps (engine) and 280 ps (head), 40 ps margin.
+     - The flat-timing script reports insertion and skew over both levels.
+   * - DR-12
+     - Drop along a head's M6 pins between M7 straps falls in neither
+       level's run.
+     - serious
+     - The head's IR run is fed only where the engine's M7 straps cross its
+       M6 pins, at the same offsets over every head.
+     - Head IR run with those source points; the floorplan check holds the
+       M7 offsets.
+   * - DR-13
+     - ``test_mode`` drove nothing.
+     - minor
+     - Removed.
+     - Structure check of the final netlist.
+   * - DR-14
+     - A 256-address march over a 128-word memory wraps and fails.
+     - minor
+     - Each wrapper marches its own depth.
+     - ``bist``.
+   * - DR-15
+     - The PV reduction crosses sixteen scales.
+     - minor
+     - The plan fixes an 11-binade alignment window and 32-bit
+       accumulators (plan, Numerics).
+     - Model tests and every bit-exact bench run.
+   * - DR-16
+     - A gated lane keeps its old product.
+     - minor
+     - A gated lane adds zero.
+     - ``sparse``.
+   * - DR-17
+     - The K/V and query scales fit no memory.
+     - minor
+     - Held in registers.
+     - Trial synthesis counts them.
+   * - DR-18
+     - Hold buffers on SRAM inputs add about 6,350 cells.
+     - minor
+     - Counted in the head estimate.
+     - Head layout runs.
+   * - DR-19
+     - A beat into a 64-bit memory takes four cycles.
+     - minor
+     - The input port paces beats per kind.
+     - Every bench run that loads weights and queries.
+   * - DR-20
+     - Derates on unshared clock path take half the skew budget.
+     - minor
+     - Skew is the spread of late-derated arrivals at SS.
+     - Flat-timing script.
+   * - DR-21
+     - Outer-column buses cross the inner columns on M6 only.
+     - minor
+     - M6 straps over the inner columns leave that corridor.
+     - Head floorplan and power-grid scripts.
+   * - DR-22
+     - The final drain inflates ``pair_cycles`` on short runs.
+     - minor
+     - ``pair_cycles`` comes from a run of six pairs.
+     - ``workload``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-23
+     - A latent tile that streams as a pair's attention starts overlaps
+       only QK^T and expansion, so the virus window misses the exponent,
+       PV and accumulator current.
+     - serious
+     - The workload run holds one latent tile back until head 0 shows the
+       PV phase (``STATUS.phase``) and then streams it, so the window
+       holds softmax, PV and accumulator updates. A QK^T window is printed
+       too, and the worse of the two is signed off.
+     - ``workload`` prints both windows.
+   * - DR-24
+     - A late query tile lets attention start on the previous tile's
+       queries, or breaks the handoff.
+     - serious
+     - The head holds the last K/V write until the query tile and its
+       scales are complete. The stream order puts query tile i right
+       after latent tile i.
+     - ``late_query``, with the handoff assertion.
+   * - DR-25
+     - A read in the data phase of a write to the same register returns
+       the old value.
+     - serious
+     - The written bytes of ``hwdata`` are forwarded into ``hrdata``.
+     - ``ahb``.
+   * - DR-26
+     - The asynchronous assertion of the core reset reaches ``in_ready``
+       and ``out_valid`` mid-cycle and upsets a neighbour that is not in
+       reset.
+     - serious
+     - The synchronizer's output passes two ordinary ``clk`` registers,
+       so the reset both starts and ends on a ``clk`` edge.
+     - ``core_reset`` checks that ``in_ready`` and ``out_valid`` change
+       only on ``clk`` edges.
+   * - DR-27
+     - A core reset while an access waits on the core leaves the bus
+       waiting forever or completing with stale data.
+     - serious
+     - Such an access ends with the two-cycle ERROR response. The bus
+       state is outside the handshake reset.
+     - ``handshake_reset``.

@@ -1,0 +1,1653 @@
+// Engine testbench
+module mla_engine_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mla_tb_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  real period_ns = 1.111;
+
+  // Inputs change this long after the edge that launches them, so no
+  // simulator can let the edge itself see the new value.
+  localparam real Skew = 0.1;
+
+  // AHB-Lite port
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = TransIdle;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'b010;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic hready_low = 1'b0;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+
+  // streams
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [255:0] in_data = '0;
+  logic [2:0] in_kind = '0;
+  logic [2:0] in_head = '0;
+  logic [8:0] in_addr = '0;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic [255:0] out_data;
+  logic [2:0] out_head;
+  logic out_last;
+
+  // test ports
+  logic scan_en = 1'b0;
+  logic mbist_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+  logic mbist_done;
+  logic mbist_fail;
+
+  // single slave on the bus
+  assign hready = hreadyout & ~hready_low;
+
+  mla_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_kind(in_kind),
+    .in_head(in_head),
+    .in_addr(in_addr),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_head(out_head),
+    .out_last(out_last),
+    .scan_en(scan_en),
+    .mbist_en(mbist_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // core clock from +period_ns
+  real clk_high_ns;
+  real clk_low_ns;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // fabric clock, 2.0 ns, offset so the two clocks drift
+  initial begin
+    #(0.7071);
+    forever begin
+      #(1.0) hclk = ~hclk;
+    end
+  end
+
+  // error count and verdict
+  int errors = 0;
+  int ahb_trace = 0;
+  initial begin
+    void'($value$plusargs("ahb_trace=%d", ahb_trace));
+  end
+  string test_name;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 25) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic void progress(input string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // clock edge times
+  real clk_edge_ns = 0.0;
+  real hclk_edge_ns = 0.0;
+  always @(posedge clk) begin
+    clk_edge_ns = $realtime;
+  end
+  always @(posedge hclk) begin
+    hclk_edge_ns = $realtime;
+  end
+
+  // port outputs sampled in the middle of each cycle
+  logic in_ready_s;
+  logic out_valid_s;
+  logic out_ready_s;
+
+  // registered outputs change only on their clock edge
+  bit edge_monitor_on = 1'b0;
+  always @(in_ready or out_valid or mbist_done or mbist_fail) begin
+    if (edge_monitor_on && $realtime != clk_edge_ns) begin
+      fail("in_ready, out_valid or mbist outputs changed between clk edges");
+    end
+  end
+  always @(hreadyout or hresp or hrdata) begin
+    if (edge_monitor_on && $realtime != hclk_edge_ns) begin
+      fail("hreadyout, hresp or hrdata changed between hclk edges");
+    end
+  end
+
+  // core reset timing at the stream ports
+  int edges_in_reset = 0;
+  int edges_after_reset = 100;
+  int ready_low_edge = -1;
+  int valid_low_edge = -1;
+  int ready_high_edge = -1;
+  bit reset_monitor_on = 1'b0;
+  always @(rst_n) begin
+    if (ahb_trace > 0) begin
+      progress($sformatf("rst_n is %b", rst_n));
+    end
+  end
+
+  real ready_high_ns = 0.0;
+  real rst_n_change_ns = 0.0;
+  logic rst_n_before = 1'b0;
+  function automatic void set_rst_n(input logic value);
+    rst_n = value;
+    rst_n_change_ns = $realtime;
+  endfunction
+
+  // an rst_n change that lands on a clk edge counts from the next edge
+  always @(posedge clk) begin
+    if (!rst_n && rst_n_before) begin
+      edges_in_reset = $realtime == rst_n_change_ns ? -1 : 0;
+      ready_low_edge = -1;
+      valid_low_edge = -1;
+    end
+    if (rst_n && !rst_n_before) begin
+      edges_after_reset = $realtime == rst_n_change_ns ? -1 : 0;
+      ready_high_edge = -1;
+    end
+    rst_n_before = rst_n;
+    if (!rst_n) begin
+      edges_in_reset++;
+      if (edges_in_reset >= 2 && in_ready_s === 1'b0 && ready_low_edge < 0) begin
+        ready_low_edge = edges_in_reset;
+      end
+      if (edges_in_reset >= 2 && out_valid_s === 1'b0 && valid_low_edge < 0) begin
+        valid_low_edge = edges_in_reset;
+      end
+      if (reset_monitor_on && edges_in_reset >= 3 && in_ready_s !== 1'b0) begin
+        fail($sformatf("in_ready %b in core reset, edge %0d after rst_n fell", in_ready_s, edges_in_reset));
+      end
+      if (reset_monitor_on && edges_in_reset >= 4 && out_valid_s !== 1'b0) begin
+        fail($sformatf("out_valid high in core reset, edge %0d after rst_n fell", edges_in_reset));
+      end
+    end else if (edges_after_reset < 100) begin
+      edges_after_reset++;
+      if (edges_after_reset <= 5 && reset_monitor_on) begin
+        if (in_ready_s !== 1'b0) begin
+          fail($sformatf("in_ready high at edge %0d after rst_n rose", edges_after_reset));
+        end
+        if (out_valid_s !== 1'b0) begin
+          fail($sformatf("out_valid high at edge %0d after rst_n rose", edges_after_reset));
+        end
+      end
+      if (in_ready_s === 1'b1 && ready_high_edge < 0) begin
+        ready_high_edge = edges_after_reset;
+        ready_high_ns = $realtime;
+      end
+    end
+  end
+
+  // BIST mode keeps the input closed
+  int edges_in_bist = 0;
+  always @(posedge clk) begin
+    if (mbist_en) begin
+      edges_in_bist++;
+      if (edges_in_bist >= 4 && in_ready_s !== 1'b0) begin
+        fail("in_ready high while mbist_en is high");
+      end
+    end else begin
+      edges_in_bist = 0;
+    end
+  end
+
+  // case vectors
+  logic [271:0] in_mem [InDepth];
+  logic [259:0] out_mem [OutDepth];
+  logic [31:0] config_mem [8];
+  string case_dir;
+  int tiles = 0;
+  int n_load = 0;
+  int n_stream = 0;
+  int n_out = 0;
+  int case_flags = 0;
+
+  task automatic load_case();
+    for (int i = 0; i < 8; i++) begin
+      config_mem[i] = 32'hFFFF_FFFF;
+    end
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      fail("this test needs +case=DIR");
+      finish_run();
+    end
+    $readmemh({case_dir, "/config.hex"}, config_mem);
+    tiles = int'(config_mem[0]);
+    n_load = int'(config_mem[1]);
+    n_stream = int'(config_mem[2]);
+    n_out = int'(config_mem[3]);
+    case_flags = int'(config_mem[4]);
+    if (config_mem[0] === 32'hFFFF_FFFF || config_mem[4] === 32'hFFFF_FFFF) begin
+      fail({"cannot read ", case_dir, "/config.hex"});
+      finish_run();
+    end
+    if (n_load != LoadBeats || n_stream != pairs_of(tiles) * LatentBeats + tiles * Heads * QueryBeats
+        || n_out != tiles * Heads * OutputBeats || n_load + n_stream > InDepth || n_out > OutDepth) begin
+      fail($sformatf("case %s: sizes do not match the interface (tiles %0d, load %0d, stream %0d, out %0d)",
+                     case_dir, tiles, n_load, n_stream, n_out));
+      finish_run();
+    end
+    in_mem[n_load + n_stream - 1] = '1;
+    out_mem[n_out - 1] = '1;
+    $readmemh({case_dir, "/in.hex"}, in_mem, 0, n_load + n_stream - 1);
+    $readmemh({case_dir, "/out.hex"}, out_mem, 0, n_out - 1);
+    if (in_mem[n_load + n_stream - 1][271] !== 1'b0 || out_mem[n_out - 1] === '1) begin
+      fail({"cannot read the vectors of ", case_dir});
+      finish_run();
+    end
+    progress($sformatf("case %s: %0d query tiles, %0d load beats, %0d job beats, %0d output beats, flags %0d",
+                       case_dir, tiles, n_load, n_stream, n_out, case_flags));
+  endtask
+
+  // output checker
+  int out_index = 0;
+  int out_expected = 0;
+  int out_mismatches = 0;
+  int out_mode = 0;
+  int stall_left = 0;
+  int stall_at_beat = -1;
+  int stall_cycles = 0;
+  bit stall_done = 1'b0;
+  bit out_check_on = 1'b0;
+  real out_last_ns = 0.0;
+  logic prev_pending = 1'b0;
+  logic [259:0] prev_beat;
+
+  function automatic logic next_out_ready();
+    case (out_mode)
+      0: return 1'b1;
+      1: return $urandom_range(99, 0) >= 30;
+      3: return 1'b0;
+      default: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 1'b0;
+        end
+        if (!stall_done && stall_at_beat >= 0 && out_index >= stall_at_beat) begin
+          stall_done = 1'b1;
+          stall_left = stall_cycles;
+          progress($sformatf("holding out_ready low for %0d cycles at output beat %0d", stall_cycles, out_index));
+          return 1'b0;
+        end
+        if ($urandom_range(999, 0) < 3) begin
+          stall_left = $urandom_range(1500, 50);
+          return 1'b0;
+        end
+        return $urandom_range(99, 0) >= 25;
+      end
+    endcase
+  endfunction
+
+  task automatic report_mismatch(input logic [259:0] expected, input logic [259:0] got);
+    out_mismatches++;
+    if (out_mismatches <= 4) begin
+      fail($sformatf("output beat %0d: head %0d last %0b, expected head %0d last %0b",
+                     out_index, got[259:257], got[256], expected[259:257], expected[256]));
+      for (int k = 0; k < 8; k++) begin
+        if (got[32 * k +: 32] !== expected[32 * k +: 32]) begin
+          $display("  row %0d dim %0d: got %08h expected %08h", (out_index % OutputBeats) / 8,
+                   8 * (out_index % 8) + k, got[32 * k +: 32], expected[32 * k +: 32]);
+        end
+      end
+    end else begin
+      errors++;
+    end
+  endtask
+
+  // act on the edge just passed, then sample and drive for the next
+  logic [259:0] out_beat_s;
+  always @(negedge clk) begin
+    if (out_check_on) begin
+      if (out_valid_s === 1'b1 && out_ready_s === 1'b1) begin
+        if (out_index >= out_expected) begin
+          fail($sformatf("unexpected output beat %0d (head %0d)", out_index, out_beat_s[259:257]));
+        end else if (out_beat_s !== out_mem[out_index]) begin
+          report_mismatch(out_mem[out_index], out_beat_s);
+        end
+        out_last_ns = clk_edge_ns;
+        out_index++;
+      end
+      prev_pending = out_valid_s === 1'b1 && out_ready_s !== 1'b1;
+      prev_beat = out_beat_s;
+    end
+    in_ready_s = in_ready;
+    out_valid_s = out_valid;
+    out_beat_s = {out_head, out_last, out_data};
+    if (out_check_on) begin
+      if (prev_pending && edges_after_reset >= 100 && rst_n) begin
+        if (out_valid_s !== 1'b1) begin
+          fail("out_valid fell without a transfer");
+        end else if (out_beat_s !== prev_beat) begin
+          fail("output beat changed while out_ready was low");
+        end
+      end
+      out_ready = next_out_ready();
+    end else begin
+      prev_pending = 1'b0;
+    end
+    out_ready_s = out_ready;
+  end
+
+  // AHB-Lite master
+  localparam int XferMax = 40;
+  logic xfer_sel [XferMax];
+  logic [1:0] xfer_trans [XferMax];
+  logic xfer_write [XferMax];
+  logic [2:0] xfer_size [XferMax];
+  logic [11:0] xfer_addr [XferMax];
+  logic [31:0] xfer_wdata [XferMax];
+  logic [31:0] xfer_rdata [XferMax];
+  logic xfer_resp [XferMax];
+  int xfer_waits [XferMax];
+  int xfer_error_waits [XferMax];
+  logic xfer_last_wait_error [XferMax];
+  int xfer_count = 0;
+  bit xfer_release_reset = 1'b0;
+  int xfer_abandon_slot = -1;
+  int xfer_abandon_waits = 0;
+  bit xfer_abandoned = 1'b0;
+  bit ahb_hung = 1'b0;
+
+  int ahb_wait_limit = 300;
+  event address_event;
+
+  function automatic void xfer_clear();
+    xfer_count = 0;
+    xfer_release_reset = 1'b0;
+    xfer_abandon_slot = -1;
+    xfer_abandon_waits = 0;
+  endfunction
+
+  function automatic void xfer_add(input logic [1:0] trans, input logic write, input logic [11:0] address,
+                                   input logic [31:0] data, input logic select = 1'b1,
+                                   input logic [2:0] size = 3'b010);
+    xfer_sel[xfer_count] = select;
+    xfer_trans[xfer_count] = trans;
+    xfer_write[xfer_count] = write;
+    xfer_size[xfer_count] = size;
+    xfer_addr[xfer_count] = address;
+    xfer_wdata[xfer_count] = data;
+    xfer_count++;
+  endfunction
+
+  function automatic void expect_slot(input int slot, input logic [31:0] expected, input string what);
+    if (xfer_rdata[slot] !== expected) begin
+      fail($sformatf("%s gave %08h, expected %08h", what, xfer_rdata[slot], expected));
+    end
+  endfunction
+
+  function automatic void drive_address(input int slot);
+    if (slot < 0) begin
+      hsel = 1'b0;
+      htrans = TransIdle;
+      hwrite = 1'b0;
+      haddr = '0;
+    end else begin
+      hsel = xfer_sel[slot];
+      htrans = xfer_trans[slot];
+      hwrite = xfer_write[slot];
+      haddr = xfer_addr[slot];
+      hsize = xfer_size[slot];
+    end
+  endfunction
+
+  function automatic void check_transfer(input int slot);
+    bit carries;
+    carries = xfer_sel[slot] && (xfer_trans[slot] == TransNonseq || xfer_trans[slot] == TransSeq);
+    if (xfer_resp[slot] === 1'b1) begin
+      if (!xfer_last_wait_error[slot] || xfer_error_waits[slot] != 1) begin
+        fail($sformatf("ERROR response at %03h is not a two-cycle response", xfer_addr[slot]));
+      end
+    end else if (xfer_resp[slot] !== 1'b0) begin
+      fail($sformatf("hresp unknown at %03h", xfer_addr[slot]));
+    end else if (xfer_error_waits[slot] != 0) begin
+      fail($sformatf("ERROR first cycle at %03h ended as OKAY", xfer_addr[slot]));
+    end
+    if (!carries || !is_core_register(xfer_addr[slot])) begin
+      if (xfer_waits[slot] != 0 || xfer_resp[slot] !== 1'b0) begin
+        fail($sformatf("transfer %0d (htrans %0d, hsel %0b, address %03h) not a zero-wait OKAY: %0d waits, hresp %b",
+                       slot, xfer_trans[slot], xfer_sel[slot], xfer_addr[slot], xfer_waits[slot], xfer_resp[slot]));
+      end
+    end
+  endfunction
+
+  always @(negedge hclk) begin
+    if (ahb_trace > 1) begin
+      $display("  %0.3f: hsel %b htrans %0d hwrite %b haddr %03h hready %b | hreadyout %b hresp %b hrdata %08h",
+               $realtime, hsel, htrans, hwrite, haddr, hready, hreadyout, hresp, hrdata);
+    end
+  end
+
+  // the master runs in one process, so its body exists once
+  int ahb_requests = 0;
+  int ahb_served = 0;
+
+  task automatic ahb_run();
+    ahb_requests++;
+    wait (ahb_served == ahb_requests);
+  endtask
+
+  initial begin
+    forever begin
+      wait (ahb_requests != ahb_served);
+      ahb_serve();
+      ahb_served++;
+    end
+  end
+
+  task automatic ahb_serve();
+    int next;
+    int address_slot;
+    int data_slot;
+    logic ready;
+    logic response;
+    logic [31:0] read_data;
+    next = 0;
+    data_slot = -1;
+    xfer_abandoned = 1'b0;
+    for (int i = 0; i < xfer_count; i++) begin
+      xfer_waits[i] = 0;
+      xfer_error_waits[i] = 0;
+      xfer_last_wait_error[i] = 1'b0;
+      xfer_resp[i] = 1'b0;
+      xfer_rdata[i] = '0;
+    end
+
+    // present the first address phase
+    @(negedge hclk);
+    if (xfer_release_reset) begin
+      hresetn = 1'b1;
+    end
+    drive_address(0);
+    address_slot = 0;
+    next = 1;
+    -> address_event;
+    ready = hreadyout;
+    response = hresp;
+    read_data = hrdata;
+
+    // one pass a bus cycle: act on the edge just passed, drive and sample for the next
+    while (address_slot >= 0 || data_slot >= 0) begin
+      @(negedge hclk);
+      if (ready !== 1'b1) begin
+        if (data_slot < 0) begin
+          fail("hreadyout low with no transfer in its data phase");
+          data_slot = address_slot;
+          address_slot = -1;
+          drive_address(-1);
+        end
+        xfer_waits[data_slot]++;
+        xfer_last_wait_error[data_slot] = response;
+        if (response === 1'b1) begin
+          xfer_error_waits[data_slot]++;
+        end
+        ready = hreadyout;
+        response = hresp;
+        read_data = hrdata;
+        if (xfer_waits[data_slot] > ahb_wait_limit) begin
+          fail($sformatf("bus hung: access to %03h waited %0d hclk cycles", xfer_addr[data_slot], ahb_wait_limit));
+          ahb_hung = 1'b1;
+          drive_address(-1);
+          return;
+        end
+        if (data_slot == xfer_abandon_slot && xfer_waits[data_slot] >= xfer_abandon_waits) begin
+          hresetn = 1'b0;
+          drive_address(-1);
+          xfer_abandoned = 1'b1;
+          return;
+        end
+        continue;
+      end
+
+      // the data phase ends and the address phase moves on
+      if (data_slot >= 0) begin
+        xfer_rdata[data_slot] = read_data;
+        xfer_resp[data_slot] = response;
+        check_transfer(data_slot);
+        if (ahb_trace) begin
+          progress($sformatf("bus: htrans %0d hsel %0b %s %03h data %08h hresp %b after %0d waits", xfer_trans[data_slot],
+                             xfer_sel[data_slot], xfer_write[data_slot] ? "write" : "read", xfer_addr[data_slot],
+                             xfer_write[data_slot] ? xfer_wdata[data_slot] : read_data, response, xfer_waits[data_slot]));
+        end
+      end
+      data_slot = address_slot;
+      if (data_slot >= 0 && xfer_write[data_slot]) begin
+        hwdata = xfer_wdata[data_slot];
+      end
+      if (data_slot >= 0 && data_slot == xfer_abandon_slot && xfer_abandon_waits == 0) begin
+        hresetn = 1'b0;
+        drive_address(-1);
+        xfer_abandoned = 1'b1;
+        return;
+      end
+      if (next < xfer_count) begin
+        drive_address(next);
+        address_slot = next;
+        next++;
+      end else begin
+        drive_address(-1);
+        address_slot = -1;
+      end
+      ready = hreadyout;
+      response = hresp;
+      read_data = hrdata;
+    end
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic response);
+    xfer_clear();
+    xfer_add(TransNonseq, 1'b0, address, '0);
+    ahb_run();
+    data = xfer_rdata[0];
+    response = xfer_resp[0];
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output logic response);
+    xfer_clear();
+    xfer_add(TransNonseq, 1'b1, address, data);
+    ahb_run();
+    response = xfer_resp[0];
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic response;
+    ahb_read(address, data, response);
+    if (response !== 1'b0 || data !== expected) begin
+      fail($sformatf("%s: read %03h gave %08h hresp %b, expected %08h OKAY", what, address, data, response, expected));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic response;
+    ahb_write(address, data, response);
+    if (response !== 1'b0) begin
+      fail($sformatf("%s: write %03h got ERROR", what, address));
+    end
+  endtask
+
+  task automatic expect_error(input logic write, input logic [11:0] address, input string what);
+    logic [31:0] data;
+    logic response;
+    if (write) begin
+      ahb_write(address, 32'h1, response);
+    end else begin
+      ahb_read(address, data, response);
+    end
+    if (response !== 1'b1) begin
+      fail($sformatf("%s: %s of %03h got OKAY, expected ERROR", what, write ? "write" : "read", address));
+    end
+  endtask
+
+  // status polling
+  logic [31:0] status_value = '0;
+  logic [1:0] status_phase = PhaseIdle;
+  logic [31:0] pairs_value = '0;
+
+  task automatic read_status();
+    logic response;
+    ahb_read(AddrStatus, status_value, response);
+    if (response !== 1'b0) begin
+      fail("STATUS read got ERROR");
+    end
+    status_phase = status_value[6:5];
+  endtask
+
+  task automatic read_pairs();
+    logic response;
+    logic [31:0] value;
+    ahb_read(AddrPairs, value, response);
+    if (response === 1'b0) begin
+      pairs_value = value;
+    end
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input int limit, input string what);
+    for (int i = 0; i < limit; i++) begin
+      read_status();
+      if (status_value[bit_index] === value) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS bit %0d did not become %b (STATUS %08h)", what, bit_index, value, status_value));
+  endtask
+
+  // input stream
+  int gap_percent = 0;
+  // held latent tiles: 0 for the QK^T window, 1 for the power-virus window
+  int hold_beat [2] = '{-1, -1};
+  logic [1:0] hold_phase [2] = '{PhaseQk, PhasePv};
+  int hold_pairs [2] = '{0, 0};
+  bit hold_waiting [2] = '{1'b0, 1'b0};
+  bit hold_release [2] = '{1'b0, 1'b0};
+  real hold_start_ns [2] = '{0.0, 0.0};
+  real hold_release_ns [2] = '{0.0, 0.0};
+  logic [31:0] hold_pairs_seen [2];
+  int pause_beat = -1;
+  int pause_cycles = 0;
+  int pause_pairs = 0;
+  bit pause_armed = 1'b0;
+  bit pairs_ahead = 1'b0;
+  int first_pair_cycles = 0;
+  bit stream_abort = 1'b0;
+  bit stream_busy = 1'b0;
+  int stream_next = 0;
+  real beat_ns [InDepth];
+  logic [1:0] beat_phase [InDepth];
+
+  // the stream driver runs in one process too
+  int stream_first = 0;
+  int stream_last = 0;
+  int stream_requests = 0;
+  int stream_served = 0;
+
+  function automatic void stream_start(input int first, input int last);
+    stream_first = first;
+    stream_last = last;
+    stream_busy = 1'b1;
+    stream_next = first;
+    stream_requests++;
+  endfunction
+
+  task automatic stream_beats(input int first, input int last);
+    stream_start(first, last);
+    wait (stream_served == stream_requests);
+  endtask
+
+  initial begin
+    forever begin
+      wait (stream_requests != stream_served);
+      stream_serve(stream_first, stream_last);
+      stream_served++;
+    end
+  end
+
+  task automatic stream_serve(input int first, input int last);
+    int index;
+    bit offered;
+    bit go;
+    bit ready;
+    int pause_left;
+    int held;
+    index = first;
+    offered = 1'b0;
+    ready = 1'b0;
+    pause_left = -1;
+    stream_busy = 1'b1;
+    stream_next = first;
+    for (int i = first; i < last; i++) begin
+      beat_ns[i] = -1.0;
+    end
+    @(negedge clk);
+    forever begin
+      if (offered && ready) begin
+        beat_ns[index] = clk_edge_ns;
+        beat_phase[index] = status_phase;
+        index++;
+        stream_next = index;
+        offered = 1'b0;
+      end
+      if (stream_abort || index >= last) begin
+        break;
+      end
+      if (!offered) begin
+        go = 1'b1;
+        if (index == pause_beat && pause_left < 0 && pause_armed) begin
+          pause_left = pause_cycles;
+          progress($sformatf("pausing %0d cycles before beat %0d", pause_cycles, index));
+        end
+        if (index == pause_beat && pause_left < 0) begin
+          go = 1'b0;
+        end else if (pause_left > 0) begin
+          pause_left--;
+          go = 1'b0;
+        end else if ((index == hold_beat[0] && !hold_release[0]) || (index == hold_beat[1] && !hold_release[1])) begin
+          held = index == hold_beat[0] ? 0 : 1;
+          if (!hold_waiting[held]) begin
+            hold_start_ns[held] = $realtime;
+          end
+          hold_waiting[held] = 1'b1;
+          go = 1'b0;
+        end else if (gap_percent > 0 && $urandom_range(99, 0) < gap_percent) begin
+          go = 1'b0;
+        end
+        if (go) begin
+          in_kind = in_mem[index][270:268];
+          in_head = in_mem[index][267:265];
+          in_addr = in_mem[index][264:256];
+          in_data = in_mem[index][255:0];
+          in_valid = 1'b1;
+          offered = 1'b1;
+        end else begin
+          in_valid = 1'b0;
+        end
+      end
+      ready = in_ready === 1'b1;
+      @(negedge clk);
+    end
+    in_valid = 1'b0;
+    stream_busy = 1'b0;
+  endtask
+
+  // resets
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns * $urandom_range(800, 150) / 1000.0);
+    set_rst_n(1'b0);
+    edges_in_reset = 0;
+    ready_low_edge = -1;
+    valid_low_edge = -1;
+    progress("rst_n asserted");
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(period_ns * $urandom_range(800, 150) / 1000.0);
+    set_rst_n(1'b1);
+    edges_after_reset = 0;
+    ready_high_edge = -1;
+    progress("rst_n released");
+  endtask
+
+  task automatic wait_core_ready();
+    wait (rst_n && edges_after_reset >= 6);
+    wait_status(StatusCoreReset, 1'b0, 100, "leaving core reset");
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic init_run(input bit first_access);
+    set_rst_n(1'b0);
+    hresetn = 1'b0;
+    repeat (8) @(posedge hclk);
+
+    // release the fabric reset, with a read of ID in the first cycle
+    if (first_access) begin
+      xfer_clear();
+      xfer_release_reset = 1'b1;
+      xfer_add(TransNonseq, 1'b0, AddrId, '0);
+      ahb_run();
+      if (xfer_resp[0] !== 1'b0 || xfer_rdata[0] !== IdValue) begin
+        fail($sformatf("read of ID in the first cycle after hresetn gave %08h hresp %b", xfer_rdata[0], xfer_resp[0]));
+      end
+    end else begin
+      @(posedge hclk);
+      #(Skew);
+      hresetn <= 1'b1;
+    end
+    edge_monitor_on = 1'b1;
+    repeat (4) @(posedge hclk);
+    reset_monitor_on = 1'b1;
+    core_reset_release();
+    wait_core_ready();
+    out_check_on = 1'b1;
+    progress("out of reset");
+  endtask
+
+  // weights and jobs
+  task automatic load_weights();
+    progress("loading weights");
+    stream_beats(0, n_load);
+    if (stream_next != n_load) begin
+      fail("weight load stopped early");
+    end
+    progress("weights loaded");
+  endtask
+
+  task automatic start_job(input int job_tiles);
+    expect_write(AddrConfig, job_tiles, "CONFIG");
+    expect_write(AddrStart, 32'h1, "START");
+    wait_status(StatusBusy, 1'b1, 20, "job start");
+    progress($sformatf("job of %0d query tiles started", job_tiles));
+  endtask
+
+  // stream the job and poll STATUS until every output beat is in
+  task automatic run_job();
+    int polls;
+    out_index = 0;
+    out_mismatches = 0;
+    out_expected = n_out;
+    stream_start(n_load, n_load + n_stream);
+    polls = 0;
+    while (out_index < out_expected && !ahb_hung) begin
+      read_status();
+      polls++;
+      if ((hold_waiting[0] && !hold_release[0]) || (hold_waiting[1] && !hold_release[1])) begin
+        read_pairs();
+        for (int h = 0; h < 2; h++) begin
+          if (hold_waiting[h] && !hold_release[h] && status_phase == hold_phase[h] && pairs_value >= hold_pairs[h]) begin
+            hold_release[h] = 1'b1;
+            hold_release_ns[h] = $realtime;
+            hold_pairs_seen[h] = pairs_value;
+          end
+        end
+      end else if (polls % 64 == 0 || (pause_beat >= 0 && !pause_armed)) begin
+        read_pairs();
+      end
+      if (pause_beat >= 0 && !pause_armed && pairs_value >= pause_pairs) begin
+        first_pair_cycles = $rtoi(($realtime - beat_ns[n_load]) / period_ns);
+        if (pause_cycles < first_pair_cycles + 2000) begin
+          pause_cycles = first_pair_cycles + 2000;
+        end
+        progress($sformatf("first pair took %0d cycles", first_pair_cycles));
+        pause_armed = 1'b1;
+      end
+
+      // no pair can finish while its query tile is held back
+      if (pause_armed && stream_next <= pause_beat && pairs_value > pause_pairs && !pairs_ahead) begin
+        fail($sformatf("PAIRS reads %0d while the query tile of pair %0d is not yet sent", pairs_value, pause_pairs));
+        pairs_ahead = 1'b1;
+      end
+      if (polls % 2048 == 0) begin
+        progress($sformatf("%0d of %0d job beats in, %0d of %0d output beats out, phase %s, %0d pairs",
+                           stream_next - n_load, n_stream, out_index, out_expected, phase_name(status_phase), pairs_value));
+      end
+    end
+    wait (!stream_busy);
+    if (stream_next != n_load + n_stream) begin
+      fail($sformatf("engine took only %0d of %0d job beats", stream_next - n_load, n_stream));
+    end
+    progress($sformatf("all %0d output beats in, %0d mismatches", out_index, out_mismatches));
+  endtask
+
+  task automatic finish_job(input int job_tiles);
+    logic [31:0] cycles;
+    logic response;
+    wait_status(StatusDone, 1'b1, 200, "job end");
+    if (status_value[StatusBusy] !== 1'b0) begin
+      fail("STATUS.busy still set after the job");
+    end
+    expect_read(AddrPairs, pairs_of(job_tiles), "PAIRS after the job");
+    ahb_read(AddrCycles, cycles, response);
+    progress($sformatf("job done: STATUS %08h, CYCLES %0d", status_value, cycles));
+    if (response !== 1'b0 || cycles == 0) begin
+      fail("CYCLES not readable after the job");
+    end
+
+    // no beat may follow the job
+    repeat (300) @(posedge clk);
+  endtask
+
+  // workload analysis
+  task automatic report_workload();
+    int first_beat;
+    int tile_count;
+    int tile_first [64];
+    real pair_cycles;
+    int cycles;
+    int toggles;
+    int flipped;
+    first_beat = n_load;
+    cycles = $rtoi((out_last_ns - beat_ns[first_beat]) / period_ns + 0.5);
+    pair_cycles = real'(cycles) / real'(pairs_of(tiles));
+    progress($sformatf("%0d cycles from the first latent beat to the last output beat, %0d pairs",
+                       cycles, pairs_of(tiles)));
+    $display("FIGURE pair_cycles %0d", $rtoi(pair_cycles + 0.5));
+
+    // find the latent tiles of the job
+    tile_count = 0;
+    for (int i = n_load; i < n_load + n_stream; i++) begin
+      if (in_mem[i][270:268] == KindLatent && in_mem[i][264:256] == 9'd0 && tile_count < 64) begin
+        tile_first[tile_count] = i;
+        tile_count++;
+      end
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      int counts [4];
+      int span;
+      counts = '{0, 0, 0, 0};
+      for (int b = 0; b < LatentBeats; b++) begin
+        counts[beat_phase[tile_first[t] + b]]++;
+      end
+      span = $rtoi((beat_ns[tile_first[t] + LatentBeats - 1] - beat_ns[tile_first[t]]) / period_ns + 0.5) + 1;
+      $display("  latent tile %0d: %0.3f to %0.3f ns, %0d beats in %0d cycles, phase idle %0d QK^T %0d softmax %0d PV %0d",
+               t, beat_ns[tile_first[t]], beat_ns[tile_first[t] + LatentBeats - 1], LatentBeats, span,
+               counts[PhaseIdle], counts[PhaseQk], counts[PhaseSoftmax], counts[PhasePv]);
+    end
+
+    // the two windows
+    for (int h = 0; h < 2; h++) begin
+      string name;
+      int run_first;
+      int run_length;
+      int best_first;
+      int best_length;
+      int in_phase;
+      name = h == 0 ? "qk" : "virus";
+      first_beat = hold_beat[h];
+      if (first_beat < 0) begin
+        fail($sformatf("no latent tile was held for the %s window", name));
+        continue;
+      end
+      progress($sformatf("%s window: tile at beat %0d held %0.1f ns until %s with %0d pairs done", name, first_beat,
+                         hold_release_ns[h] - hold_start_ns[h], phase_name(hold_phase[h]), hold_pairs_seen[h]));
+
+      // find the longest run of beats in consecutive cycles
+      run_first = 0;
+      run_length = 1;
+      best_first = 0;
+      best_length = 1;
+      for (int b = 1; b < LatentBeats; b++) begin
+        int gap;
+        gap = $rtoi((beat_ns[first_beat + b] - beat_ns[first_beat + b - 1]) / period_ns + 0.5);
+        if (gap == 1) begin
+          run_length++;
+        end else begin
+          $display("  %s window: %0d idle cycles before beat %0d", name, gap - 1, b);
+          run_first = b;
+          run_length = 1;
+        end
+        if (run_length > best_length) begin
+          best_first = run_first;
+          best_length = run_length;
+        end
+      end
+      cycles = $rtoi((beat_ns[first_beat + LatentBeats - 1] - beat_ns[first_beat]) / period_ns + 0.5) + 1;
+      toggles = 0;
+      flipped = 0;
+      in_phase = 0;
+      for (int b = best_first; b < best_first + best_length; b++) begin
+        if (b > best_first) begin
+          logic [255:0] change;
+          change = in_mem[first_beat + b][255:0] ^ in_mem[first_beat + b - 1][255:0];
+          if (change != '0) begin
+            toggles++;
+          end
+          flipped += $countones(change);
+        end
+        if (beat_phase[first_beat + b] == hold_phase[h]
+            || (h == 1 && beat_phase[first_beat + b] == PhaseSoftmax)) begin
+          in_phase++;
+        end
+      end
+      progress($sformatf("%s window: tile of %0d beats in %0d cycles, a new latent beat in %0.3f of the cycles",
+                         name, LatentBeats, cycles, real'(LatentBeats) / real'(cycles)));
+      progress($sformatf("%s window: %0d beats in consecutive cycles from beat %0d, %0d of them in %s",
+                         name, best_length, best_first, in_phase, phase_name(hold_phase[h])));
+      progress($sformatf("%s window: broadcast data changed in %0d of %0d cycles, %0.1f bits a beat",
+                         name, toggles, best_length - 1, real'(flipped) / real'(best_length > 1 ? best_length - 1 : 1)));
+      $display("FIGURE %s_start_ns %0.3f", name, beat_ns[first_beat + best_first]);
+      $display("FIGURE %s_end_ns %0.3f", name, beat_ns[first_beat + best_first + best_length - 1]);
+      if (best_length < 100) begin
+        fail($sformatf("%s window: no 100 latent beats in consecutive cycles", name));
+      end
+      if (toggles != best_length - 1) begin
+        fail($sformatf("%s window: broadcast data did not change in every cycle", name));
+      end
+      if (in_phase < 100) begin
+        fail($sformatf("%s window: only %0d beats while STATUS showed %s", name, in_phase, phase_name(hold_phase[h])));
+      end
+    end
+  endtask
+
+  // one complete job from reset
+  task automatic plain_job();
+    load_case();
+    init_run(1'b0);
+    load_weights();
+    start_job(tiles);
+    run_job();
+    finish_job(tiles);
+  endtask
+
+  // test: workload
+  task automatic test_workload();
+    int latent_tiles;
+    int qk_tile;
+    int virus_tile;
+    load_case();
+
+    // hold two latent tiles back: one until QK^T of an early pair and the
+    // last one until PV of the pair before the last
+    qk_tile = pairs_of(tiles) - 3;
+    hold_pairs[0] = pairs_of(tiles) - 5;
+    virus_tile = pairs_of(tiles) - 1;
+    hold_pairs[1] = pairs_of(tiles) - 2;
+    void'($value$plusargs("qk_tile=%d", qk_tile));
+    void'($value$plusargs("qk_pairs=%d", hold_pairs[0]));
+    void'($value$plusargs("virus_tile=%d", virus_tile));
+    void'($value$plusargs("virus_pairs=%d", hold_pairs[1]));
+    latent_tiles = 0;
+    for (int i = n_load; i < n_load + n_stream; i++) begin
+      if (in_mem[i][270:268] == KindLatent && in_mem[i][264:256] == 9'd0) begin
+        if (latent_tiles == qk_tile && latent_tiles > 0) begin
+          hold_beat[0] = i;
+        end
+        if (latent_tiles == virus_tile && latent_tiles > 0) begin
+          hold_beat[1] = i;
+        end
+        latent_tiles++;
+      end
+    end
+    progress($sformatf("holding latent tile %0d until QK^T with %0d pairs done, tile %0d until PV with %0d pairs done",
+                       qk_tile, hold_pairs[0], virus_tile, hold_pairs[1]));
+
+    init_run(1'b0);
+    load_weights();
+    start_job(tiles);
+    run_job();
+    finish_job(tiles);
+    report_workload();
+  endtask
+
+  // test: stalls
+  task automatic test_stalls();
+    load_case();
+    init_run(1'b0);
+    load_weights();
+    start_job(tiles);
+    gap_percent = 30;
+    out_mode = 2;
+    stall_at_beat = 200;
+    stall_cycles = 20000;
+    run_job();
+    finish_job(tiles);
+  endtask
+
+  // test: late_query
+  task automatic test_late_query();
+    int latent_seen;
+    load_case();
+
+    // pause before the query beats of the second query tile, counted from
+    // the end of the first pair, when the engine could first take them, and
+    // for at least one pair time, so they arrive after that tile has expanded
+    latent_seen = 0;
+    pause_pairs = 1;
+    for (int i = n_load; i < n_load + n_stream; i++) begin
+      if (in_mem[i][270:268] == KindLatent) begin
+        latent_seen++;
+      end else if (in_mem[i][270:268] == KindQuery && latent_seen > LatentBeats && pause_beat < 0) begin
+        pause_beat = i;
+      end
+    end
+    pause_cycles = 20000;
+    init_run(1'b0);
+    load_weights();
+    start_job(tiles);
+    run_job();
+    finish_job(tiles);
+  endtask
+
+  // test: sparse and one_tile, with light flow control
+  task automatic test_plain(input int gaps, input int mode);
+    load_case();
+    init_run(1'b0);
+    load_weights();
+    start_job(tiles);
+    gap_percent = gaps;
+    out_mode = mode;
+    run_job();
+    finish_job(tiles);
+  endtask
+
+  // test: ahb
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] cycles_before;
+    logic [31:0] cycles_after;
+    logic response;
+
+    // read of ID in the first cycle after hresetn
+    init_run(1'b1);
+    progress("ID and STATUS after reset");
+    expect_read(AddrId, IdValue, "ID");
+    expect_read(AddrId + 12'h2, IdValue, "ID with address bits 1:0 set");
+    expect_read(AddrConfig, 32'h1, "CONFIG reset value");
+    ahb_read(AddrStatus, data, response);
+    if (response !== 1'b0 || data[6:0] !== 7'b0) begin
+      fail($sformatf("STATUS after reset reads %08h", data));
+    end
+
+    // back-to-back writes and reads, read in the data phase of a write
+    progress("back-to-back transfers");
+    xfer_clear();
+    xfer_add(TransNonseq, 1'b1, AddrConfig, 32'h12);
+    xfer_add(TransNonseq, 1'b0, AddrConfig, '0);
+    xfer_add(TransNonseq, 1'b1, AddrConfig, 32'h34);
+    xfer_add(TransNonseq, 1'b1, AddrConfig, 32'h56);
+    xfer_add(TransNonseq, 1'b0, AddrConfig, '0);
+    xfer_add(TransNonseq, 1'b0, AddrId, '0);
+    xfer_add(TransNonseq, 1'b0, AddrConfig, '0);
+    xfer_add(TransNonseq, 1'b0, AddrStatus, '0);
+    xfer_add(TransNonseq, 1'b1, AddrConfig, 32'h07, 1'b1, 3'b000);
+    xfer_add(TransNonseq, 1'b0, AddrConfig, '0);
+    ahb_run();
+    expect_slot(1, 32'h12, "read after write");
+    expect_slot(4, 32'h56, "read after two writes");
+    expect_slot(5, IdValue, "back-to-back ID read");
+    expect_slot(6, 32'h56, "back-to-back CONFIG read");
+    expect_slot(9, 32'h07, "CONFIG after a byte-size write");
+
+    // IDLE and BUSY transfers between and inside transfers
+    progress("IDLE and BUSY transfers");
+    xfer_clear();
+    xfer_add(TransIdle, 1'b0, AddrConfig, '0);
+    xfer_add(TransIdle, 1'b1, AddrConfig, 32'hAA);
+    xfer_add(TransNonseq, 1'b0, AddrId, '0);
+    xfer_add(TransBusy, 1'b0, AddrConfig, '0);
+    xfer_add(TransSeq, 1'b0, AddrConfig, '0);
+    xfer_add(TransBusy, 1'b1, AddrStatus, 32'hFF);
+    xfer_add(TransSeq, 1'b0, AddrStatus, '0);
+    xfer_add(TransIdle, 1'b0, AddrId, '0);
+    xfer_add(TransNonseq, 1'b1, AddrConfig, 32'hAA, 1'b0);
+    xfer_add(TransNonseq, 1'b0, AddrConfig, '0);
+    ahb_run();
+    expect_slot(2, IdValue, "ID read after IDLE");
+    expect_slot(4, 32'h07, "SEQ read after BUSY");
+    expect_slot(9, 32'h07, "CONFIG after writes with hsel low or IDLE");
+
+    // a transfer while hready is low is not taken
+    progress("hready low");
+    @(posedge hclk);
+    #(Skew);
+    hready_low <= 1'b1;
+    hsel <= 1'b1;
+    htrans <= TransNonseq;
+    hwrite <= 1'b1;
+    haddr <= AddrConfig;
+    @(posedge hclk);
+    #(Skew);
+    hready_low <= 1'b0;
+    hsel <= 1'b0;
+    htrans <= TransIdle;
+    hwrite <= 1'b0;
+    hwdata <= 32'h99;
+    expect_read(AddrConfig, 32'h07, "CONFIG after a transfer with hready low");
+
+    // unmapped addresses
+    progress("unmapped addresses");
+    expect_write(12'h028, 32'hFFFF_FFFF, "unmapped write");
+    expect_write(12'hFFC, 32'hFFFF_FFFF, "unmapped write");
+    expect_read(12'h028, 32'h0, "unmapped read");
+    expect_read(12'h02C, 32'h0, "unmapped read");
+    expect_read(12'h100, 32'h0, "unmapped read");
+    expect_read(12'h7FC, 32'h0, "unmapped read");
+    expect_read(12'hFFC, 32'h0, "unmapped read");
+    expect_read(AddrConfig, 32'h07, "CONFIG after unmapped writes");
+    expect_read(AddrId, IdValue, "ID after unmapped writes");
+
+    // core-domain reads
+    progress("core-domain registers");
+    expect_read(AddrPairs, 32'h0, "PAIRS after reset");
+    for (int i = 0; i < 4; i++) begin
+      expect_read(AddrBistFail0 + 12'(4 * i), 32'h0, "BIST_FAIL after reset");
+    end
+    xfer_clear();
+    xfer_add(TransNonseq, 1'b0, AddrPairs, '0);
+    xfer_add(TransNonseq, 1'b0, AddrId, '0);
+    xfer_add(TransNonseq, 1'b0, AddrCycles, '0);
+    xfer_add(TransNonseq, 1'b0, AddrConfig, '0);
+    ahb_run();
+    expect_slot(1, IdValue, "ID read behind a core read");
+    expect_slot(3, 32'h07, "CONFIG read behind a core read");
+
+    // START while busy is ignored
+    progress("START while busy");
+    expect_write(AddrConfig, 32'h1, "CONFIG");
+    expect_write(AddrStart, 32'h1, "START");
+    wait_status(StatusBusy, 1'b1, 20, "job start");
+    repeat (20) @(posedge hclk);
+    ahb_read(AddrCycles, cycles_before, response);
+    expect_write(AddrStart, 32'h1, "START while busy");
+    repeat (20) @(posedge hclk);
+    ahb_read(AddrCycles, cycles_after, response);
+    progress($sformatf("CYCLES %0d before and %0d after the second START", cycles_before, cycles_after));
+    if (cycles_before < 20 || cycles_after < cycles_before + 50) begin
+      fail("START while busy restarted the job, or CYCLES does not count");
+    end
+    expect_read(AddrPairs, 32'h0, "PAIRS of a job with no data");
+    read_status();
+    if (status_value[StatusBusy] !== 1'b1 || status_value[StatusDone] !== 1'b0) begin
+      fail($sformatf("STATUS %08h during a job", status_value));
+    end
+
+    // core-domain access while the core is in reset
+    progress("core-domain access in core reset");
+    core_reset_assert();
+    wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+    expect_error(1'b0, AddrPairs, "core reset");
+    expect_error(1'b0, AddrCycles, "core reset");
+    expect_error(1'b1, AddrStart, "core reset");
+    expect_read(AddrId, IdValue, "ID in core reset");
+    expect_read(AddrConfig, 32'h1, "CONFIG in core reset");
+    core_reset_release();
+    wait_core_ready();
+    read_status();
+    if (status_value[6:0] !== 7'b0) begin
+      fail($sformatf("STATUS after the core reset reads %08h", status_value));
+    end
+    expect_read(AddrConfig, 32'h1, "CONFIG kept over a core reset");
+    expect_read(AddrPairs, 32'h0, "PAIRS after the core reset");
+  endtask
+
+  // test: core_reset
+  task automatic test_core_reset();
+    load_case();
+    init_run(1'b0);
+    load_weights();
+    start_job(tiles);
+    out_index = 0;
+    out_expected = n_out;
+    out_mode = 1;
+
+    // reset in mid-stream
+    stream_start(n_load, n_load + n_stream);
+    wait (stream_next >= n_load + 200);
+    core_reset_assert();
+    stream_abort = 1'b1;
+    wait (!stream_busy);
+    stream_abort = 1'b0;
+    repeat (3) @(posedge clk);
+    out_expected = out_index;
+
+    // offer the first weight beat while the core is still in reset
+    stream_start(0, n_load);
+    wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+    expect_error(1'b0, AddrPairs, "core reset");
+    expect_error(1'b1, AddrStart, "core reset");
+    repeat (40) @(posedge clk);
+    progress($sformatf("in_ready low from edge %0d, out_valid low from edge %0d of the reset",
+                       ready_low_edge, valid_low_edge));
+    core_reset_release();
+    wait (edges_after_reset >= 20);
+    progress($sformatf("in_ready high for edge %0d after rst_n rose", ready_high_edge));
+    if (beat_ns[0] != ready_high_ns) begin
+      fail($sformatf("the beat offered through the reset was taken at %0.3f ns, not at the first edge in_ready allowed (%0.3f ns)",
+                     beat_ns[0], ready_high_ns));
+    end
+    wait_core_ready();
+    expect_read(AddrConfig, tiles, "CONFIG kept over a core reset");
+    wait (!stream_busy);
+    if (stream_next != n_load) begin
+      fail("weight reload stopped early");
+    end
+    progress("weights reloaded");
+
+    // reset during an output drain
+    start_job(tiles);
+    out_index = 0;
+    out_mismatches = 0;
+    out_expected = n_out;
+    stream_start(n_load, n_load + n_stream);
+    wait (out_index >= 300);
+    out_mode = 3;
+    repeat (20) @(posedge clk);
+    if (out_valid !== 1'b1) begin
+      fail("out_valid low in the middle of a drain with out_ready low");
+    end
+    progress("300 output beats in, resetting during the drain with out_valid high");
+    core_reset_assert();
+    stream_abort = 1'b1;
+    wait (!stream_busy);
+    stream_abort = 1'b0;
+    repeat (3) @(posedge clk);
+    out_expected = out_index;
+    out_mode = 1;
+    wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+    expect_error(1'b0, AddrCycles, "core reset");
+    repeat (30) @(posedge clk);
+    progress($sformatf("in_ready low from edge %0d, out_valid low from edge %0d of the reset",
+                       ready_low_edge, valid_low_edge));
+    core_reset_release();
+    wait_core_ready();
+    repeat (200) @(posedge clk);
+
+    // rerun on the weights kept in the heads
+    progress("rerun on the kept weights");
+    start_job(tiles);
+    run_job();
+    finish_job(tiles);
+  endtask
+
+  // test: fabric_reset
+  task automatic fabric_reset_release(input logic [11:0] address, input logic write, input logic [31:0] data);
+    repeat ($urandom_range(4, 1)) @(posedge hclk);
+    xfer_clear();
+    xfer_release_reset = 1'b1;
+    xfer_add(TransNonseq, write, address, data);
+    ahb_run();
+  endtask
+
+  task automatic test_fabric_reset();
+    logic response;
+    load_case();
+    init_run(1'b0);
+    load_weights();
+    start_job(tiles);
+    out_index = 0;
+    out_mismatches = 0;
+    out_expected = n_out;
+    out_mode = 1;
+    gap_percent = 10;
+    stream_start(n_load, n_load + n_stream);
+
+    // fabric reset in the data phase of a CONFIG write
+    repeat (500) @(posedge hclk);
+    progress("hresetn in the data phase of a write");
+    expect_write(AddrConfig, 32'h5, "CONFIG during the job");
+    xfer_clear();
+    xfer_add(TransNonseq, 1'b0, AddrStatus, '0);
+    xfer_add(TransNonseq, 1'b1, AddrConfig, 32'h9);
+    xfer_add(TransNonseq, 1'b0, AddrId, '0);
+    xfer_abandon_slot = 1;
+    xfer_abandon_waits = 0;
+    ahb_run();
+    fabric_reset_release(AddrId, 1'b0, '0);
+    if (xfer_rdata[0] !== IdValue || xfer_resp[0] !== 1'b0) begin
+      fail($sformatf("read of ID in the first cycle after hresetn gave %08h", xfer_rdata[0]));
+    end
+    expect_read(AddrConfig, 32'h1, "CONFIG after hresetn");
+    read_status();
+    if (status_value[StatusBusy] !== 1'b1) begin
+      fail("fabric reset stopped the job");
+    end
+
+    // fabric reset while a core-domain read waits
+    for (int waits = 1; waits <= 3; waits++) begin
+      repeat (200) @(posedge hclk);
+      progress($sformatf("hresetn during a core-domain read, after %0d wait cycles", waits));
+      xfer_clear();
+      xfer_add(TransNonseq, 1'b0, AddrPairs, '0);
+      xfer_abandon_slot = 0;
+      xfer_abandon_waits = waits;
+      ahb_run();
+      if (!xfer_abandoned) begin
+        progress("the read ended before hresetn");
+        hresetn <= 1'b0;
+      end
+      fabric_reset_release(AddrConfig, 1'b1, 32'h2 + waits);
+      expect_read(AddrConfig, 32'h2 + waits, "CONFIG written in the first cycle after hresetn");
+      expect_read(AddrId, IdValue, "ID after hresetn");
+      ahb_read(AddrPairs, pairs_value, response);
+      if (response !== 1'b0) begin
+        fail("PAIRS read after hresetn got ERROR");
+      end
+    end
+
+    // fabric reset in mid-traffic during the drain
+    wait (out_index >= 100);
+    progress("hresetn during the drain");
+    xfer_clear();
+    for (int i = 0; i < 6; i++) begin
+      xfer_add(TransNonseq, 1'b0, AddrStatus, '0);
+      xfer_add(TransNonseq, 1'b0, AddrConfig, '0);
+    end
+    xfer_abandon_slot = 7;
+    xfer_abandon_waits = 0;
+    ahb_run();
+    fabric_reset_release(AddrStatus, 1'b0, '0);
+    if (xfer_resp[0] !== 1'b0 || xfer_rdata[0][StatusCoreReset] !== 1'b0) begin
+      fail($sformatf("STATUS read in the first cycle after hresetn gave %08h", xfer_rdata[0]));
+    end
+    expect_read(AddrConfig, 32'h1, "CONFIG after hresetn");
+
+    // the job keeps its own copy of CONFIG
+    while (out_index < out_expected && !ahb_hung) begin
+      read_status();
+    end
+    wait (!stream_busy);
+    if (stream_next != n_load + n_stream) begin
+      fail("engine did not take every job beat");
+    end
+    progress($sformatf("all %0d output beats in, %0d mismatches", out_index, out_mismatches));
+    finish_job(tiles);
+  endtask
+
+  // test: handshake_reset
+  task automatic handshake_step(input int step, input real delay_ns, inout int okay_count, inout int error_count);
+    logic write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic response;
+    write = step % 3 == 1;
+    case (step % 4)
+      0: address = AddrPairs;
+      1: address = AddrStart;
+      2: address = AddrCycles;
+      default: address = AddrBistFail0;
+    endcase
+    if (write) begin
+      address = AddrStart;
+    end
+
+    // the access and the reset edge, a fixed time apart
+    fork
+      begin
+        xfer_clear();
+        xfer_add(TransNonseq, write, address, 32'h1);
+        ahb_run();
+      end
+      begin
+        @(address_event);
+        #(delay_ns);
+        set_rst_n(1'b0);
+      end
+    join
+    if (xfer_resp[0] === 1'b1) begin
+      error_count++;
+    end else begin
+      okay_count++;
+    end
+
+    // close the reset and check that no job was left behind
+    repeat ($urandom_range(30, 10)) @(posedge clk);
+    wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+    expect_error(1'b0, AddrCycles, "access in core reset");
+    core_reset_release();
+    wait_core_ready();
+    repeat (30) @(posedge hclk);
+    read_status();
+    if (status_value[StatusBusy] !== 1'b0) begin
+      fail($sformatf("step %0d: a job runs after the core reset (STATUS %08h)", step, status_value));
+    end
+    expect_read(AddrPairs, 32'h0, "PAIRS after the core reset");
+  endtask
+
+  task automatic test_handshake_reset();
+    int okay_count;
+    int error_count;
+    logic [31:0] cycles_before;
+    logic response;
+    init_run(1'b0);
+    okay_count = 0;
+    error_count = 0;
+
+    // rst_n falling at each point of a core-domain access
+    progress("rst_n at each point of a core-domain access");
+    for (int step = 0; step < 64; step++) begin
+      handshake_step(step, 0.05 + 0.53 * step, okay_count, error_count);
+    end
+    progress($sformatf("%0d accesses ended OKAY and %0d with ERROR", okay_count, error_count));
+    if (okay_count == 0 || error_count == 0) begin
+      fail("the sweep did not reach both outcomes");
+    end
+
+    // access as rst_n rises
+    progress("access as rst_n rises");
+    okay_count = 0;
+    error_count = 0;
+    for (int step = 0; step < 24; step++) begin
+      @(posedge clk);
+      #(Skew);
+      set_rst_n(1'b0);
+      wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+      fork
+        begin
+          xfer_clear();
+          xfer_add(TransNonseq, 1'b0, AddrPairs, '0);
+          ahb_run();
+        end
+        begin
+          @(address_event);
+          #(0.03 + 0.41 * step);
+          set_rst_n(1'b1);
+        end
+      join
+      if (xfer_resp[0] === 1'b1) begin
+        error_count++;
+      end else begin
+        okay_count++;
+      end
+      wait_core_ready();
+      expect_read(AddrPairs, 32'h0, "PAIRS after the core reset");
+    end
+    progress($sformatf("%0d accesses ended OKAY and %0d with ERROR", okay_count, error_count));
+
+    // fabric reset alone never starts a job
+    progress("hresetn alone while idle");
+    ahb_read(AddrCycles, cycles_before, response);
+    for (int step = 0; step < 12; step++) begin
+      @(posedge hclk);
+      #(Skew);
+      hresetn <= 1'b0;
+      repeat (1 + step % 3) @(posedge hclk);
+      fabric_reset_release(AddrStatus, 1'b0, '0);
+      if (xfer_rdata[0][StatusBusy] !== 1'b0) begin
+        fail("a fabric reset started a job");
+      end
+    end
+    repeat (40) @(posedge hclk);
+    read_status();
+    if (status_value[StatusBusy] !== 1'b0) begin
+      fail("a fabric reset started a job");
+    end
+    expect_read(AddrCycles, cycles_before, "CYCLES after fabric resets");
+  endtask
+
+  // test: bist and bist_fault
+  task automatic test_bist(input bit faulty);
+    logic [31:0] expected;
+    int cycles;
+    init_run(1'b0);
+    progress("BIST started");
+    @(posedge clk);
+    #(Skew);
+    mbist_en <= 1'b1;
+    cycles = 0;
+    while (mbist_done !== 1'b1 && cycles < 400000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (mbist_done !== 1'b1) begin
+      fail("mbist_done never rose");
+      return;
+    end
+    progress($sformatf("BIST done after %0d cycles, mbist_fail %b", cycles, mbist_fail));
+    if (mbist_fail !== faulty) begin
+      fail($sformatf("mbist_fail is %b, expected %b", mbist_fail, faulty));
+    end
+    wait_status(StatusBistDone, 1'b1, 20, "BIST done");
+    if (status_value[StatusBistFail] !== faulty) begin
+      fail($sformatf("STATUS.bist_fail is %b, expected %b", status_value[StatusBistFail], faulty));
+    end
+    expected = faulty ? BistFaultWord : 32'h0;
+    for (int i = 0; i < 4; i++) begin
+      expect_read(AddrBistFail0 + 12'(4 * i), expected, $sformatf("BIST_FAIL%0d", i));
+    end
+
+    // done holds while mbist_en is high
+    repeat (200) @(posedge clk);
+    if (mbist_done !== 1'b1 || mbist_fail !== faulty) begin
+      fail("mbist_done or mbist_fail changed while mbist_en was high");
+    end
+    @(posedge clk);
+    #(Skew);
+    mbist_en <= 1'b0;
+    repeat (50) @(posedge clk);
+    progress("BIST left");
+  endtask
+
+  // run selection and watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case (test_name)
+      "workload": limit_us = 600.0;
+      "stalls", "late_query", "core_reset": limit_us = 500.0;
+      "fabric_reset", "sparse": limit_us = 300.0;
+      "one_tile": limit_us = 150.0;
+      "bist", "bist_fault": limit_us = 400.0;
+      default: limit_us = 100.0;
+    endcase
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+
+    progress($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "ahb": test_ahb();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "handshake_reset": test_handshake_reset();
+      "one_tile": test_plain(0, 0);
+      "sparse": test_plain(10, 1);
+      "late_query": test_late_query();
+      "bist": test_bist(1'b0);
+      "bist_fault": test_bist(1'b1);
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
