@@ -1121,7 +1121,7 @@ module mla_engine_tb;
   endtask
 
   // test: sparse and one_tile, with light flow control
-  task automatic test_plain(input int gaps, input int mode);
+  task automatic test_plain(input int gaps, input int mode, input bit restart);
     load_case();
     init_run(1'b0);
     load_weights();
@@ -1130,6 +1130,17 @@ module mla_engine_tb;
     out_mode = mode;
     run_job();
     finish_job(tiles);
+
+    // the next START clears done and begins a new count
+    if (restart) begin
+      progress("starting the next job");
+      expect_write(AddrStart, 32'h1, "START after a job");
+      wait_status(StatusBusy, 1'b1, 20, "second job start");
+      if (status_value[StatusDone] !== 1'b0) begin
+        fail($sformatf("STATUS.done still set after the next START (STATUS %08h)", status_value));
+      end
+      expect_read(AddrPairs, 32'h0, "PAIRS of a new job");
+    end
   endtask
 
   // test: ahb
@@ -1640,8 +1651,8 @@ module mla_engine_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "handshake_reset": test_handshake_reset();
-      "one_tile": test_plain(0, 0);
-      "sparse": test_plain(10, 1);
+      "one_tile": test_plain(0, 0, 1'b1);
+      "sparse": test_plain(10, 1, 1'b0);
       "late_query": test_late_query();
       "bist": test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
