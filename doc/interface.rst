@@ -290,7 +290,8 @@ addresses return 0 and writes to them are ignored, both with OKAY.
      - PAIRS
      - RO
      - core
-     - tile pairs finished by the current or last job
+     - tile pairs of the current or last job whose expansion every head
+       has finished
    * - 0x014
      - CYCLES
      - RO

@@ -1002,10 +1002,11 @@ Four columns of 168 (two 84-high, two 84-high, two 84-high, four 42-high
 SRAMs) stand flush with the north edge of the core, away from the spine.
 The outer columns are flush with the west and east edges of the core, and a
 20 channel separates each outer column from its inner one. Cells are kept
-2.16 clear of a macro's sides and 1.08 clear of its top and bottom, so a
-channel keeps rows of 15.7. Rows under 14 beside a macro get no tap, and
-this is the narrowest channel that keeps them. The two 128x64 stand in a
-short column (43.2) at the north edge, in the middle of the lane region.
+2.16 clear of a macro's sides and 1.08 clear of its top and bottom. Rows
+under 14 beside a macro get no tap, so a channel must be at least 18.3
+wide. The 20 channel keeps rows of 15.7 and leaves room for the hold
+buffers on the outer SRAMs' inputs. The two 128x64 stand in a short column
+(43.2) at the north edge, in the middle of the lane region.
 
 .. list-table::
    :header-rows: 1
@@ -1046,11 +1047,14 @@ is at the middle of that edge, the inputs (``bc_data`` first) run west of
 it and the outputs (``res_data`` first) east of it, on every third M5 track
 and clear of the M5 straps.
 
-The first synthesis at 32 lanes gives 62,600 cells and 9,570 of cell area,
-and scan and repair bring the placed cells to 11,630. At 173.88 that is 79%
-utilization, against 54%. Holding 54% needs a core of (11,958 + 11,630) /
-0.54 = 43,680, a die of 209.52, and at 16 lanes about 199. The size is
-fixed at RTL freeze, so the settings keep 173.88 until then.
+The first synthesis at 32 lanes gives 62,600 cells and 9,570 of cell
+area, and scan, taps and repair bring the placed cells to 11,630, 79% of
+the core at 173.88. At 16 lanes (45,500 cells) the placed cells take 8,920,
+which is 69.9%. Holding 54% needs a core of (11,958 + 8,920) / 0.54 =
+38,660, so a die of 197.64 at 16 lanes, and 209.52 at 32 lanes. Both were
+placed with these settings and hold 54%. The size is fixed at RTL freeze,
+so the settings keep 173.88 until then. At 197.64 the engine becomes 862 x
+437, still about 2:1.
 
 Engine
 ~~~~~~

@@ -884,9 +884,9 @@ module mla_engine_tb;
         pause_armed = 1'b1;
       end
 
-      // no pair can finish while its query tile is held back
-      if (pause_armed && stream_next <= pause_beat && pairs_value > pause_pairs && !pairs_ahead) begin
-        fail($sformatf("PAIRS reads %0d while the query tile of pair %0d is not yet sent", pairs_value, pause_pairs));
+      // no later latent tile can expand while the query tile is held back
+      if (pause_armed && stream_next <= pause_beat && pairs_value > pause_pairs + 1 && !pairs_ahead) begin
+        fail($sformatf("PAIRS reads %0d while the query tile of pair %0d and every later latent tile are held back", pairs_value, pause_pairs));
         pairs_ahead = 1'b1;
       end
       if (polls % 2048 == 0) begin

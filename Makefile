@@ -1,0 +1,188 @@
+# IORA-MLA build
+
+include tools/flow.mk
+
+BUILD ?= build
+PYTHON ?= python3
+STAMP = $(PYTHON) scripts/stamp.py
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# Netlists and constraints of each level
+HEAD_NETLIST ?= $(BUILD)/head/synth/mla_head.v
+HEAD_SDC ?= constraints/head_func.sdc
+ENGINE_NETLIST ?= $(BUILD)/engine/synth/mla_engine.v
+ENGINE_SDC ?= constraints/engine_func.sdc
+
+# Corners of the timing views, one session each
+VIEW_CORNERS = WC TC BC
+
+# Pictures of the placed levels
+PICTURE_DIR ?= runs
+HEAD_PICTURE_WIDTH = 800
+ENGINE_PICTURE_WIDTH = 2400
+HEAD_PICTURE_HIDE = M1 M2 M3 M4 V1 V2 V3 V4 V5
+HEAD_PICTURE_GRID = true
+HEAD_PICTURE_DENSITY = false
+ENGINE_PICTURE_HIDE = M2 M3 M4 M5 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9
+ENGINE_PICTURE_GRID = false
+ENGINE_PICTURE_DENSITY = true
+
+.PHONY: all signoff ci-layout check-floorplan check-floorplan-bad pictures
+all: engine-final
+
+# Stage rules of one level, given its name and its variables' prefix
+define level_rules
+$(1)_WORK = $$(abspath $$(BUILD)/$(1))
+$(1)_STAMPS = $$(BUILD)/$(1)/stamps
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_CONFIG = flow/$(1)/config.mk
+$(1)_FLOW = $$(ORFS_MAKE) DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$($(1)_WORK) \
+	SYNTH_NETLIST_FILES=$$(abspath $$($(2)_NETLIST)) SDC_FILE=$$(abspath $$($(2)_SDC)) \
+	NUM_CORES=$$(NUM_CORES) $$($(2)_FLOW_ARGS)
+
+# Inputs of each stage, chained to the stage before. The synthesis rules
+# remake the netlist when it is older than its sources.
+$$($(1)_STAMPS)/synth.in: $$($(2)_NETLIST) FORCE
+	@$$(STAMP) $$@ --stage synth --config $$($(1)_CONFIG) --text "$$($(2)_NETLIST)" \
+		tools/flow.mk $$($(2)_NETLIST) $$($(2)_SDC) $$(wildcard constraints/margins.sdc constraints/$(1)_*.sdc) \
+		$$($(2)_SYNTH_INPUTS)
+$$($(1)_STAMPS)/floorplan.in: $$($(1)_STAMPS)/synth.in FORCE
+	@$$(STAMP) $$@ --stage floorplan --after $$< --config $$($(1)_CONFIG) \
+		flow/common/floorplan.py flow/common/macro_place.tcl flow/common/post_floorplan.tcl \
+		flow/common/scan_swap.tcl flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/post_pdn.tcl) $$($(2)_FLOORPLAN_INPUTS)
+$$($(1)_STAMPS)/place.in: $$($(1)_STAMPS)/floorplan.in FORCE
+	@$$(STAMP) $$@ --stage place --after $$< --config $$($(1)_CONFIG) flow/common/scan_stitch.tcl flow/common/place_report.tcl
+$$($(1)_STAMPS)/cts.in: $$($(1)_STAMPS)/place.in FORCE
+	@$$(STAMP) $$@ --stage cts --after $$< --config $$($(1)_CONFIG)
+$$($(1)_STAMPS)/route.in: $$($(1)_STAMPS)/cts.in FORCE
+	@$$(STAMP) $$@ --stage route --after $$< --config $$($(1)_CONFIG)
+$$($(1)_STAMPS)/final.in: $$($(1)_STAMPS)/route.in FORCE
+	@$$(STAMP) $$@ --stage final --after $$< --config $$($(1)_CONFIG) $$(wildcard flow/$(1)/layer_rc.tcl)
+$$($(1)_STAMPS)/gds.in: $$($(1)_STAMPS)/final.in FORCE
+	@$$(STAMP) $$@ --stage gds --after $$< --config $$($(1)_CONFIG)
+$$($(1)_STAMPS)/views.in: $$($(1)_STAMPS)/final.in FORCE
+	@$$(STAMP) $$@ --stage views --after $$< --config $$($(1)_CONFIG) flow/common/views.tcl
+
+# Netlist into a database
+$$($(1)_STAMPS)/synth.done: $$($(1)_STAMPS)/synth.in
+	rm -f $$($(1)_RESULTS)/1_*
+	$$($(1)_FLOW) do-yosys do-1_synth
+	touch $$@
+
+# Floorplan, macros, pins, taps and grid
+$$($(1)_STAMPS)/floorplan.done: $$($(1)_STAMPS)/floorplan.in $$($(1)_STAMPS)/synth.done
+	$$(PYTHON) flow/common/floorplan.py $(1) --config $$($(1)_CONFIG) --netlist $$($(2)_NETLIST) \
+		--lef-dir $$($(2)_LEF_DIR) --out $$($(1)_WORK)/floorplan
+	$$($(1)_FLOW) do-floorplan
+	$$(call write_def,$(1),2_floorplan)
+	touch $$@
+
+# Placement, with the scan chains stitched after global placement
+$$($(1)_STAMPS)/place.done: $$($(1)_STAMPS)/place.in $$($(1)_STAMPS)/floorplan.done
+	$$($(1)_FLOW) do-place
+	$$(call write_def,$(1),3_place)
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/place_report.tcl) RUN_LOG_NAME_STEM=3_6_place_report
+	touch $$@
+
+$$($(1)_STAMPS)/cts.done: $$($(1)_STAMPS)/cts.in $$($(1)_STAMPS)/place.done
+	$$($(1)_FLOW) do-cts
+	touch $$@
+
+$$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.in $$($(1)_STAMPS)/cts.done
+	$$($(1)_FLOW) do-route
+	touch $$@
+
+$$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.in $$($(1)_STAMPS)/route.done
+	$$($(1)_FLOW) do-finish
+	$$(call write_def,$(1),6_final)
+	touch $$@
+
+$$($(1)_STAMPS)/gds.done: $$($(1)_STAMPS)/gds.in $$($(1)_STAMPS)/final.done
+	$$($(1)_FLOW) do-gds
+	touch $$@
+
+# Abstract and one timing view per corner, each in its own session
+$$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/views.in $$($(1)_STAMPS)/final.done
+	$$(foreach corner,$$(VIEW_CORNERS),$$($(1)_FLOW) CORNER=$$(corner) run \
+		RUN_SCRIPT=$$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=7_views_$$(corner) &&) true
+	touch $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
+$(1)-synth: $$($(1)_STAMPS)/synth.done
+$(1)-floorplan: $$($(1)_STAMPS)/floorplan.done
+$(1)-place: $$($(1)_STAMPS)/place.done
+$(1)-cts: $$($(1)_STAMPS)/cts.done
+$(1)-route: $$($(1)_STAMPS)/route.done
+$(1)-final: $$($(1)_STAMPS)/final.done
+$(1)-gds: $$($(1)_STAMPS)/gds.done
+$(1)-views: $$($(1)_STAMPS)/views.done
+
+# Picture of the placed level
+$(1)-picture: $$($(1)_STAMPS)/place.done
+	mkdir -p $$(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$($(1)_RESULTS)/3_place.def \
+		LEFS="$$($(2)_PICTURE_LEFS)" IMAGE=$$(PICTURE_DIR)/$(1)_placed.png WIDTH=$$($(2)_PICTURE_WIDTH) \
+		HIDE_LAYERS="$$($(2)_PICTURE_HIDE)" SHOW_GRID=$$($(2)_PICTURE_GRID) \
+		DENSITY_MAP=$$($(2)_PICTURE_DENSITY) \
+		$$(PICTURE_EXE) -gui -exit scripts/picture.tcl
+endef
+
+# Database to DEF, for the pictures and the checks
+write_def = ODB_FILE=$($(1)_RESULTS)/$(2).odb DEF_FILE=$($(1)_RESULTS)/$(2).def \
+	$(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# Head
+HEAD_LEF_DIR = $(PLATFORM_DIR)/lef
+HEAD_FLOORPLAN_INPUTS =
+HEAD_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+$(eval $(call level_rules,head,HEAD))
+
+# Engine, with the head as a hardened block
+HEAD_ABSTRACT ?= $(head_RESULTS)/mla_head.lef
+ENGINE_LEF_DIR = $(head_RESULTS)
+ENGINE_FLOORPLAN_INPUTS = $(HEAD_ABSTRACT)
+ENGINE_SYNTH_INPUTS = $(HEAD_ABSTRACT)
+ENGINE_PICTURE_LEFS = $(HEAD_PICTURE_LEFS) $(HEAD_ABSTRACT)
+$(eval $(call level_rules,engine,ENGINE))
+
+# Synthesis rules, which name the levels' folders
+-include tools/synth.mk
+
+# The engine waits for the head's views
+ENGINE_NEEDS ?= $(head_STAMPS)/views.done
+$(engine_STAMPS)/synth.done: $(ENGINE_NEEDS)
+$(engine_STAMPS)/gds.done: $(head_STAMPS)/gds.done
+
+# Floorplan and scan targets of the placed levels
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+check-floorplan: head-place engine-place
+	$(PYTHON) scripts/check_floorplan.py head --def $(head_RESULTS)/3_place.def \
+		--config $(head_CONFIG) $(addprefix --lef ,$(CHECK_LEFS))
+	$(PYTHON) scripts/check_floorplan.py engine --def $(engine_RESULTS)/3_place.def \
+		--config $(engine_CONFIG) $(addprefix --lef ,$(CHECK_LEFS) $(HEAD_ABSTRACT))
+
+# The check must fail on the bad case
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py head --def tests/cases/check_floorplan/bad_head.def \
+		--config $(head_CONFIG) $(addprefix --lef ,$(CHECK_LEFS))
+
+pictures: head-picture engine-picture
+
+# Layout's share of continuous integration, the head through placement,
+# its floorplan and scan check, and the check's bad case
+ci-layout: head-place check-floorplan-bad
+	$(PYTHON) scripts/check_floorplan.py head --def $(head_RESULTS)/3_place.def \
+		--config $(head_CONFIG) $(addprefix --lef ,$(CHECK_LEFS))
+
+signoff: head-gds head-views engine-final engine-gds
+	signoff run signoff/head.toml
+	signoff run signoff/engine.toml
+
+.PHONY: FORCE
+FORCE:

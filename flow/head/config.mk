@@ -1,0 +1,48 @@
+# Head partition settings
+
+export DESIGN_NAME = mla_head
+export DESIGN_NICKNAME = head
+export PLATFORM = asap7
+
+# Corner, cell flavours and SRAM views
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Floorplan, 197.64 um square for 54% at 16 lanes, with the core two rows in
+export DIE_AREA = 0 0 197.64 197.64
+export CORE_AREA = 0.54 0.54 197.10 197.10
+export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../common/post_floorplan.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))../common/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Grid
+export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
+export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))post_pdn.tcl
+
+# Layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))../common/scan_stitch.tcl
+
+# Clock tree
+export HOLD_SLACK_MARGIN = 20
+
+# Reports
+export SKIP_REPORT_METRICS = 1
