@@ -16,10 +16,12 @@ ENGINE_SDC ?= constraints/engine_func.sdc
 # Corners of the timing views, one session each
 VIEW_CORNERS = WC TC BC
 
-# Pictures of the placed levels
+# Pictures of the levels, small enough to keep in the repository
 PICTURE_DIR ?= runs
-HEAD_PICTURE_WIDTH = 800
-ENGINE_PICTURE_WIDTH = 2400
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME ?= placed
+HEAD_PICTURE_WIDTH ?= 500
+ENGINE_PICTURE_WIDTH ?= 1200
 HEAD_PICTURE_HIDE = M1 M2 M3 M4 V1 V2 V3 V4 V5
 HEAD_PICTURE_GRID = true
 HEAD_PICTURE_DENSITY = false
@@ -53,7 +55,8 @@ $$($(1)_STAMPS)/floorplan.in: $$($(1)_STAMPS)/synth.in FORCE
 $$($(1)_STAMPS)/place.in: $$($(1)_STAMPS)/floorplan.in FORCE
 	@$$(STAMP) $$@ --stage place --after $$< --config $$($(1)_CONFIG) flow/common/scan_stitch.tcl flow/common/place_report.tcl
 $$($(1)_STAMPS)/cts.in: $$($(1)_STAMPS)/place.in FORCE
-	@$$(STAMP) $$@ --stage cts --after $$< --config $$($(1)_CONFIG)
+	@$$(STAMP) $$@ --stage cts --after $$< --config $$($(1)_CONFIG) \
+		flow/common/pre_cts.tcl flow/common/post_cts.tcl $$($(2)_CTS_INPUTS)
 $$($(1)_STAMPS)/route.in: $$($(1)_STAMPS)/cts.in FORCE
 	@$$(STAMP) $$@ --stage route --after $$< --config $$($(1)_CONFIG)
 $$($(1)_STAMPS)/final.in: $$($(1)_STAMPS)/route.in FORCE
@@ -61,7 +64,7 @@ $$($(1)_STAMPS)/final.in: $$($(1)_STAMPS)/route.in FORCE
 $$($(1)_STAMPS)/gds.in: $$($(1)_STAMPS)/final.in FORCE
 	@$$(STAMP) $$@ --stage gds --after $$< --config $$($(1)_CONFIG)
 $$($(1)_STAMPS)/views.in: $$($(1)_STAMPS)/final.in FORCE
-	@$$(STAMP) $$@ --stage views --after $$< --config $$($(1)_CONFIG) flow/common/views.tcl
+	@$$(STAMP) $$@ --stage views --after $$< --config $$($(1)_CONFIG) flow/common/views.tcl $$($(2)_SDC)
 
 # Netlist into a database
 $$($(1)_STAMPS)/synth.done: $$($(1)_STAMPS)/synth.in
@@ -103,7 +106,7 @@ $$($(1)_STAMPS)/gds.done: $$($(1)_STAMPS)/gds.in $$($(1)_STAMPS)/final.done
 
 # Abstract and one timing view per corner, each in its own session
 $$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/views.in $$($(1)_STAMPS)/final.done
-	$$(foreach corner,$$(VIEW_CORNERS),$$($(1)_FLOW) CORNER=$$(corner) run \
+	$$(foreach corner,$$(VIEW_CORNERS),$$($(1)_FLOW) CORNER=$$(corner) CORNERS= run \
 		RUN_SCRIPT=$$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=7_views_$$(corner) &&) true
 	touch $$@
 
@@ -117,11 +120,11 @@ $(1)-final: $$($(1)_STAMPS)/final.done
 $(1)-gds: $$($(1)_STAMPS)/gds.done
 $(1)-views: $$($(1)_STAMPS)/views.done
 
-# Picture of the placed level
+# Picture of the level at a stage, placed unless PICTURE_STAGE names another
 $(1)-picture: $$($(1)_STAMPS)/place.done
 	mkdir -p $$(PICTURE_DIR)
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$($(1)_RESULTS)/3_place.def \
-		LEFS="$$($(2)_PICTURE_LEFS)" IMAGE=$$(PICTURE_DIR)/$(1)_placed.png WIDTH=$$($(2)_PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$($(1)_RESULTS)/$$(PICTURE_STAGE).def \
+		LEFS="$$($(2)_PICTURE_LEFS)" IMAGE=$$(PICTURE_DIR)/$(1)_$$(PICTURE_NAME).png WIDTH=$$($(2)_PICTURE_WIDTH) \
 		HIDE_LAYERS="$$($(2)_PICTURE_HIDE)" SHOW_GRID=$$($(2)_PICTURE_GRID) \
 		DENSITY_MAP=$$($(2)_PICTURE_DENSITY) \
 		$$(PICTURE_EXE) -gui -exit scripts/picture.tcl
@@ -186,3 +189,7 @@ signoff: head-gds head-views engine-final engine-gds
 
 .PHONY: FORCE
 FORCE:
+
+# Project sign-off scripts and continuous integration
+include signoff/scripts/scripts.mk
+include ci.mk

@@ -583,13 +583,13 @@ module mla_head #(
 
   assign attention_read = |kv_rd_en;
 
-  handoff_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+  handoff_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(wr_last, 6) |-> (attention_read || $past(attention_read, 1) || $past(attention_read, 2)
                            || $past(attention_read, 3) || $past(attention_read, 4)
                            || $past(attention_read, 5)));
 
   // Check that writes and reads of one K/V memory never meet
-  port_exclusive : assert property (@(posedge clk) disable iff (!rst_n)
+  port_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (wr_en & kv_rd_en) == 2'b00);
 
 endmodule

@@ -1,0 +1,32 @@
+# Continuous integration
+
+CI_JOBS ?= 12
+SIGNOFF ?= signoff
+
+.PHONY: ci test bench-sim ci-function ci-equivalence ci-early
+
+# Everything that CI runs, in order of cost
+ci: test bench-sim ci-function ci-layout ci-equivalence ci-early
+
+# Model and script tests
+test:
+	$(PYTHON) -m pytest -q tests
+
+# Every bench run in the four-state simulator, which also checks the RTL's
+# concurrent assertions
+bench-sim:
+	$(PYTHON) scripts/bench_sim.py --out $(BUILD)/bench_sim
+
+# Lock, design, bench and mutants at both levels
+ci-function:
+	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-engine
+	$(SIGNOFF) run signoff/head.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-head
+
+# The head placed through global placement, proved equal to its RTL
+ci-equivalence: ci-layout
+	$(MAKE) eqcheck-head
+
+# Constraints and taps of the placed head and of the synthesized engine
+ci-early: ci-layout synth-engine
+	$(SIGNOFF) run signoff/head.toml --early $(head_RESULTS)/3_place.def --out $(BUILD)/signoff/ci-head-early
+	$(SIGNOFF) run signoff/engine.toml --early $(BUILD)/engine/synth/mla_engine.v --out $(BUILD)/signoff/ci-engine-early

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+# Bench runs in the four-state simulator
+
+import argparse
+import glob
+import json
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "signoff/scripts"))
+
+import cell_models  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run the bench's runs in the four-state simulator")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--out", default="build/bench_sim")
+    parser.add_argument("--only", nargs="*", help="runs whose plusargs contain one of these words")
+    args = parser.parse_args()
+
+    # Collect the sources, the memory models and the kit's cells
+    design = json.loads((ROOT / args.design).read_text())
+    out = ROOT / args.out
+    out.mkdir(parents=True, exist_ok=True)
+    files = [path for path in cell_models.kit_models(out / "cells") if "empty" not in path.name]
+    for pattern in design["files"]:
+        files += [ROOT / name for name in sorted(glob.glob(str(ROOT / pattern)))]
+    files += [ROOT / name for name in design["bench"]["files"]]
+    listing = out / "files.f"
+    listing.write_text("".join(f"{path}\n" for path in files))
+
+    # Run each entry, as the sign-off bench does, with the core period last
+    period = design["clocks"][0]["period_ns"]
+    runs = design["bench"]["plusargs"]
+    if args.only:
+        runs = [run for run in runs if any(word in run for word in args.only)]
+    if not runs:
+        print("bench_sim: no run selected")
+        return 1
+    failed = []
+    for number, plusargs in enumerate(runs):
+        log = out / f"run{number}.log"
+        start = time.time()
+        command = [str(ROOT / "tools/simulate.sh"), str(listing), design["bench"]["top"],
+                   *plusargs.split(), f"+period_ns={period}"]
+        with open(log, "w") as stream:
+            done = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
+        lines = [line for line in log.read_text(errors="replace").splitlines() if line.strip()]
+        passed = done.returncode == 0 and any(line.startswith("BENCH PASS") for line in lines[-5:])
+        verdict = "pass" if passed else "FAIL"
+        print(f"bench_sim: {plusargs}: {verdict} in {time.time() - start:.1f} s ({log.relative_to(ROOT)})", flush=True)
+        if not passed:
+            failed.append(plusargs)
+    print(f"{len(runs) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

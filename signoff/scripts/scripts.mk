@@ -1,0 +1,48 @@
+# Project sign-off scripts
+
+BUILD ?= build
+PYTHON ?= python3
+SCRIPTS = signoff/scripts
+SCRIPTS_ENV = BUILD=$(BUILD)
+
+# Extra options of each script, such as other inputs
+FLAT_TIMING_ARGS ?=
+VT_MIX_ARGS ?=
+SCAN_SHIFT_ARGS ?=
+FOUR_STATE_ARGS ?=
+BIST_NETLIST_ARGS ?=
+
+.PHONY: flat-timing vt-mix scan-shift four-state bist-netlist signoff-scripts test-scripts
+
+# Flat timing of both levels, every mode at SS and FF
+flat-timing:
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/flat_timing.py $(FLAT_TIMING_ARGS)
+
+# SLVT share of each level and the head's utilization
+vt-mix:
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/vt_mix.py $(VT_MIX_ARGS)
+
+# Scan shift through the head's chains, then the engine's
+scan-shift:
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/scan_shift.py head $(SCAN_SHIFT_ARGS)
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/scan_shift.py engine $(SCAN_SHIFT_ARGS)
+
+# Control outputs after reset from an unknown start
+four-state:
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/four_state.py $(FOUR_STATE_ARGS)
+
+# BIST runs of the testbench on the final netlists
+bist-netlist:
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/bist_netlist.py $(BIST_NETLIST_ARGS)
+
+# Every script, each run to its end
+signoff-scripts:
+	status=0; \
+	for target in flat-timing vt-mix scan-shift four-state bist-netlist; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+# The scripts on their bad cases, each of which must fail
+test-scripts:
+	$(PYTHON) -m pytest -v tests/test_scripts.py

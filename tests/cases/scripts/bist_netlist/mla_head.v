@@ -1,0 +1,3 @@
+// Head netlist left empty, since the engine holds no head
+module mla_head;
+endmodule

@@ -1,0 +1,92 @@
+# Sign-off scripts on bad inputs
+
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPTS = ROOT / "signoff/scripts"
+CASES = ROOT / "tests/cases/scripts"
+
+
+def run(script, *arguments, timeout=900):
+    """Run one script from the project root and return its exit code and output."""
+    command = [sys.executable, str(SCRIPTS / script), *[str(item) for item in arguments]]
+    print("running", " ".join(command), flush=True)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    print(result.stdout)
+    print(result.stderr)
+    return result.returncode, result.stdout
+
+
+# Flat timing
+def test_flat_timing_late_head(tmp_path):
+    case = CASES / "flat_timing/late_head"
+    code, output = run("flat_timing.py", "--engine-netlist", case / "engine.v", "--head-netlist", case / "head.v",
+                       "--engine-spef", case / "engine.spef", "--head-spef", case / "head.spef",
+                       "--modes", "func", "--corners", "SS", "--out", tmp_path)
+    assert code != 0
+    assert "flat: FAIL: head clock pin spread ps" in output
+    assert "flat: FAIL: clock skew ps (every flop)" in output
+    assert "flat: pass: u_head_0 skew ps" in output
+
+
+def test_flat_timing_missing_spef(tmp_path):
+    case = CASES / "flat_timing/late_head"
+    code, output = run("flat_timing.py", "--engine-netlist", case / "engine.v", "--head-netlist", case / "head.v",
+                       "--engine-spef", case / "engine.spef", "--head-spef", tmp_path / "none.spef",
+                       "--out", tmp_path)
+    assert code != 0
+    assert "missing input" in output
+
+
+# Vt mix
+def test_vt_mix_slvt_heavy():
+    case = CASES / "vt_mix/slvt_heavy"
+    code, output = run("vt_mix.py", "--head", case / "head.v", "--engine", case / "engine.v", "--no-utilization")
+    assert code != 0
+    assert "vt: FAIL: head SLVT share" in output
+    assert "vt: pass: engine SLVT share" in output
+
+
+def test_vt_mix_netlist_for_utilization():
+    case = CASES / "vt_mix/slvt_heavy"
+    code, output = run("vt_mix.py", "--head", case / "head.v", "--engine", case / "engine.v")
+    assert code != 0
+    assert "needs a DEF" in output
+
+
+# Scan shift
+def test_scan_shift_gated_chain(tmp_path):
+    code, output = run("scan_shift.py", "head", "--netlist", CASES / "scan_shift/gated_chain/head.v",
+                       "--out", tmp_path)
+    assert code != 0
+    assert "scan: FAIL: chain 3: the pattern never emerges" in output
+    assert "scan: pass: chain 2: pattern emerges after 4 cycles" in output
+
+
+def test_scan_shift_unbalanced(tmp_path):
+    code, output = run("scan_shift.py", "head", "--netlist", CASES / "scan_shift/unbalanced/head.v",
+                       "--out", tmp_path)
+    assert code != 0
+    assert "scan: FAIL: head chains from 4 to 6 flops" in output
+
+
+# Four-state reset
+def test_four_state_unreset_output(tmp_path):
+    code, output = run("four_state.py", "--source", "rtl", "--rtl", CASES / "four_state/mla_engine.sv",
+                       "--out", tmp_path)
+    assert code != 0
+    assert "four-state: out_valid is x" in output
+    assert "in_ready is" not in output
+
+
+# BIST on netlists
+def test_bist_netlist_never_done(tmp_path):
+    case = CASES / "bist_netlist"
+    code, output = run("bist_netlist.py", "--netlist", case / "mla_engine.v", "--head-netlist", case / "mla_head.v",
+                       "--out", tmp_path)
+    assert code != 0
+    assert "bist: FAIL: bist (" in output
+    assert "bist: FAIL: bist_fault (" in output
+    assert "watchdog: test bist still running" in output
