@@ -201,8 +201,13 @@ module mla_head_drain #(
 
   // Fill the beat and send it with its last read
   always_ff @(posedge clk) begin
-    if (tag_valid[5]) begin
-      res_data[WIDTH*tag_step[5] +: WIDTH] <= products;
+    // Decode the step into fixed slices. A slice at a variable offset is
+    // written back by netlist tools as a select below bit 0, which some
+    // simulators read as zero.
+    for (int step = 0; step < STEPS; step++) begin
+      if (tag_valid[5] && tag_step[5] == STEP_BITS'(step)) begin
+        res_data[WIDTH*step +: WIDTH] <= products;
+      end
     end
   end
 
