@@ -26,7 +26,8 @@
       "+test=sparse +case=tests/cases/sparse",
       "+test=late_query +case=tests/cases/short",
       "+test=bist",
-      "+test=bist_fault +mbist_fault"
+      "+test=bist_fault +mbist_fault",
+      "+test=bist_fault_all +mbist_fault_all"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1577,7 +1577,7 @@ module mla_engine_tb;
     expect_read(AddrCycles, cycles_before, "CYCLES after fabric resets");
   endtask
 
-  // test: bist and bist_fault
+  // test: bist, bist_fault and bist_fault_all
   task automatic test_bist(input bit faulty);
     logic [31:0] expected;
     int cycles;
@@ -1603,8 +1603,11 @@ module mla_engine_tb;
     if (status_value[StatusBistFail] !== faulty) begin
       fail($sformatf("STATUS.bist_fail is %b, expected %b", status_value[StatusBistFail], faulty));
     end
-    expected = faulty ? BistFaultWord : 32'h0;
     for (int i = 0; i < 4; i++) begin
+      expected = faulty ? BistFaultWord[i] : 32'h0;
+      if (test_name == "bist_fault_all") begin
+        expected = BistAllFailWord;
+      end
       expect_read(AddrBistFail0 + 12'(4 * i), expected, $sformatf("BIST_FAIL%0d", i));
     end
 
@@ -1631,7 +1634,7 @@ module mla_engine_tb;
       "stalls", "late_query", "core_reset": limit_us = 500.0;
       "fabric_reset", "sparse": limit_us = 300.0;
       "one_tile": limit_us = 150.0;
-      "bist", "bist_fault": limit_us = 400.0;
+      "bist", "bist_fault", "bist_fault_all": limit_us = 400.0;
       default: limit_us = 100.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
@@ -1656,6 +1659,7 @@ module mla_engine_tb;
       "late_query": test_late_query();
       "bist": test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
+      "bist_fault_all": test_bist(1'b1);
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

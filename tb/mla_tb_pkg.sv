@@ -45,8 +45,12 @@ package mla_tb_pkg;
   localparam int InDepth = 8192;
   localparam int OutDepth = 4096;
 
-  // fault of the memory models with +mbist_fault: memory 4 of every head
-  localparam logic [31:0] BistFaultWord = 32'h0010_0010;
+  // faults of the memory models with +mbist_fault: memory 4 of every head,
+  // memory 11 of head 2 and memory 3 of head 7
+  localparam logic [31:0] BistFaultWord [4] = '{32'h0010_0010, 32'h0010_0810, 32'h0010_0010, 32'h0018_0010};
+
+  // every memory of every head, with +mbist_fault_all
+  localparam logic [31:0] BistAllFailWord = 32'h0FFF_0FFF;
 
   function automatic bit is_core_register(input logic [11:0] address);
     logic [11:0] word;

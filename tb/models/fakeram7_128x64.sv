@@ -10,7 +10,7 @@ module fakeram7_128x64 (
 
   logic [63:0] mem [128];
 
-  // With +mbist_fault, every fakeram7_128x64 whose path contains u_wscale holds
+  // With +mbist_fault_all every memory fails. With +mbist_fault, every fakeram7_128x64 whose path contains u_wscale holds
   // bit 5 of word 3 at 1, so exactly memory 4 (weight scales) of every head fails.
   localparam logic [6:0] FaultWord = 7'd3;
   localparam logic [63:0] FaultMask = 64'h20;
@@ -28,7 +28,7 @@ module fakeram7_128x64 (
   endfunction
 
   initial begin
-    fault_on = $test$plusargs("mbist_fault") && path_has($sformatf("%m"), "u_wscale");
+    fault_on = $test$plusargs("mbist_fault_all") || ($test$plusargs("mbist_fault") && path_has($sformatf("%m"), "u_wscale"));
   end
 
   assign stuck_mask = (fault_on && addr_in == FaultWord) ? FaultMask : '0;
