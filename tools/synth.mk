@@ -46,8 +46,8 @@ $(BUILD)/engine/synth/mla_engine.v: $(ENGINE_RTL) design.json tools/synth.tcl \
 	grep -h "FLOW-040\|^synthesis:" $(@D)/synth.log
 
 # Head netlist after global placement against its RTL
-# The placed netlist carries scan, so scan_en is held low and scan_out is
-# taken off both sides
+# The placed netlist carries scan and the RVT cells of repair, so scan_en
+# is held low, scan_out is taken off both sides, and the RVT library is read
 EQCHECK_NETLIST ?= $(SYNTH_HEAD_RESULTS)/3_place.v
 EQCHECK_DIR = $(BUILD)/head/eqcheck
 eqcheck-head: $(EQCHECK_NETLIST) $(BUILD)/head/synth/mla_head.v
@@ -62,7 +62,7 @@ eqcheck-head: $(EQCHECK_NETLIST) $(BUILD)/head/synth/mla_head.v
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml
 
 comma = ,
-EQCHECK_LIBS = $(foreach vt,LVT SLVT,$(SYNTH_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(SYNTH_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(SYNTH_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(SYNTH_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(SYNTH_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(SYNTH_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(SYNTH_LIBS)/fakeram_256x128.lib $(SYNTH_LIBS)/fakeram_256x64.lib $(SYNTH_LIBS)/fakeram7_128x64.lib
