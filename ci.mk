@@ -24,6 +24,8 @@ ci-function:
 
 # The head placed through global placement, proved equal to its RTL
 ci-equivalence: ci-layout
+	ODB_FILE=$(head_RESULTS)/3_place.odb VERILOG_FILE=$(head_RESULTS)/3_place.v \
+		$(OPENROAD_EXE) -exit scripts/write_netlist.tcl
 	$(MAKE) eqcheck-head
 
 # Constraints and taps of the placed head and of the synthesized engine

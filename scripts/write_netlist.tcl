@@ -1,0 +1,3 @@
+# Netlist of a database, for the equivalence check
+read_db $::env(ODB_FILE)
+write_verilog $::env(VERILOG_FILE)
