@@ -32,3 +32,8 @@ puts [format "place report: %d cells, area %.0f um2 with macros, utilization %.1
 # Congestion by a trial global route, not kept
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+
+# Stop on an illegal cell or macro, or a supply that is not in one piece
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
