@@ -16,10 +16,15 @@ ENGINE_SDC ?= constraints/engine_func.sdc
 # Corners of the timing views, one session each
 VIEW_CORNERS = WC TC BC
 
+# Stage and corners of a report
+REPORT_STAGE ?= 6_final
+REPORT_CORNERS ?= WC BC
+
 # Pictures of the levels, small enough to keep in the repository
 PICTURE_DIR ?= runs
 PICTURE_STAGE ?= 3_place
 PICTURE_NAME ?= placed
+PICTURE_ROUTING ?= false
 HEAD_PICTURE_WIDTH ?= 500
 ENGINE_PICTURE_WIDTH ?= 1200
 HEAD_PICTURE_HIDE = M1 M2 M3 M4 V1 V2 V3 V4 V5
@@ -53,7 +58,8 @@ $$($(1)_STAMPS)/floorplan.in: $$($(1)_STAMPS)/synth.in FORCE
 		flow/common/floorplan.py flow/common/macro_place.tcl flow/common/post_floorplan.tcl \
 		flow/common/scan_swap.tcl flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/post_pdn.tcl) $$($(2)_FLOORPLAN_INPUTS)
 $$($(1)_STAMPS)/place.in: $$($(1)_STAMPS)/floorplan.in FORCE
-	@$$(STAMP) $$@ --stage place --after $$< --config $$($(1)_CONFIG) flow/common/scan_stitch.tcl flow/common/place_report.tcl
+	@$$(STAMP) $$@ --stage place --after $$< --config $$($(1)_CONFIG) flow/common/scan_stitch.tcl flow/common/place_report.tcl \
+		$$($(2)_PLACE_INPUTS)
 $$($(1)_STAMPS)/cts.in: $$($(1)_STAMPS)/place.in FORCE
 	@$$(STAMP) $$@ --stage cts --after $$< --config $$($(1)_CONFIG) \
 		flow/common/pre_cts.tcl flow/common/post_cts.tcl $$($(2)_CTS_INPUTS)
@@ -110,7 +116,12 @@ $$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/views.in $$($(1)_STAMPS)/final.done
 		RUN_SCRIPT=$$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=7_views_$$(corner) &&) true
 	touch $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
+# Timing, clock insertion and skew of a stage, one session a corner
+$(1)-report:
+	$$(foreach corner,$$(REPORT_CORNERS),$$($(1)_FLOW) CORNER=$$(corner) CORNERS= REPORT_STAGE=$$(REPORT_STAGE) \
+		run RUN_SCRIPT=$$(abspath flow/common/stage_report.tcl) RUN_LOG_NAME_STEM=8_report_$$(REPORT_STAGE)_$$(corner) &&) true
+
+.PHONY: $(1)-report $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
 $(1)-synth: $$($(1)_STAMPS)/synth.done
 $(1)-floorplan: $$($(1)_STAMPS)/floorplan.done
 $(1)-place: $$($(1)_STAMPS)/place.done
@@ -125,7 +136,7 @@ $(1)-picture: $$($(1)_STAMPS)/place.done
 	mkdir -p $$(PICTURE_DIR)
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$($(1)_RESULTS)/$$(PICTURE_STAGE).def \
 		LEFS="$$($(2)_PICTURE_LEFS)" IMAGE=$$(PICTURE_DIR)/$(1)_$$(PICTURE_NAME).png WIDTH=$$($(2)_PICTURE_WIDTH) \
-		HIDE_LAYERS="$$($(2)_PICTURE_HIDE)" SHOW_GRID=$$($(2)_PICTURE_GRID) \
+		HIDE_LAYERS="$$($(2)_PICTURE_HIDE)" SHOW_GRID=$$($(2)_PICTURE_GRID) SHOW_ROUTING=$$(PICTURE_ROUTING) \
 		DENSITY_MAP=$$($(2)_PICTURE_DENSITY) \
 		$$(PICTURE_EXE) -gui -exit scripts/picture.tcl
 endef
@@ -146,8 +157,9 @@ $(eval $(call level_rules,head,HEAD))
 # Engine, with the head as a hardened block
 HEAD_ABSTRACT ?= $(head_RESULTS)/mla_head.lef
 ENGINE_LEF_DIR = $(head_RESULTS)
-ENGINE_FLOORPLAN_INPUTS = $(HEAD_ABSTRACT)
+ENGINE_FLOORPLAN_INPUTS = $(HEAD_ABSTRACT) flow/engine/macro_place.tcl
 ENGINE_SYNTH_INPUTS = $(HEAD_ABSTRACT)
+ENGINE_PLACE_INPUTS = flow/engine/scan_stitch.tcl
 ENGINE_PICTURE_LEFS = $(HEAD_PICTURE_LEFS) $(HEAD_ABSTRACT)
 $(eval $(call level_rules,engine,ENGINE))
 

@@ -209,3 +209,57 @@ Second review
      - Such an access ends with the two-cycle ERROR response. The bus
        state is outside the handshake reset.
      - ``handshake_reset``.
+
+Changes after the first synthesis and placement
+-----------------------------------------------
+
+The changes below alter the plan's sizes or structure. Each was checked
+the same way, by working the failing case through the plan, before it was
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-28
+     - At 32 lanes a head synthesizes to 62,177 cells, 2.2 times its plan
+       and over its 56,000-cell ceiling. At 16 lanes it is 45,405.
+     - serious
+     - ``LANES`` is 16, the value in range nearest the planned size. The
+       throughput goal scales to 36,560 cycles a pair. The locked goal
+       of 18,280 is the 32-lane figure and stays pending with the
+       measured one.
+     - runs: *First synthesis*; bench ``workload`` (35,866 cycles a
+       pair).
+   * - DR-29
+     - The placed 16-lane head fills 69.9% of the planned 173.88 um core,
+       and global routing overflows at its channels.
+     - serious
+     - The head grows to 197.64 um (54.1%), and the engine to
+       861.84 x 437.4 um (1.97:1). Channels stay at 10 um and the spine
+       at 40 um.
+     - runs: *head-place-size*, *engine-place-synth*; the floorplan
+       check in CI.
+   * - DR-30
+     - Each engine scan chain ends in head 7, 800 um from its
+       ``scan_out`` port, and misses the 500 ps output budget in
+       functional mode by up to 289 ps.
+     - serious
+     - Each chain ends on a scan flop at the west edge with its data tied,
+       so ``scan_out`` comes from a register at the port outside shift,
+       and the long hop is timed only in shift mode through the scan
+       input.
+     - Engine placement run; the scan-shift script.
+   * - DR-31
+     - Read back from synthesis, a variable-offset write of the drain's
+       output beat became a select below bit 0, which one simulator
+       reads as zero, so the RTL as the mutant check reads it lost six
+       values of every beat.
+     - serious
+     - The write is decoded into fixed slices.
+     - Mutant check, run with no mutant on.

@@ -1006,7 +1006,11 @@ The outer columns are flush with the west and east edges of the core, and a
 under 14 beside a macro get no tap, so a channel must be at least 18.3
 wide. The 20 channel keeps rows of 15.7 and leaves room for the hold
 buffers on the outer SRAMs' inputs. The two 128x64 stand in a short column
-(43.2) at the north edge, in the middle of the lane region.
+(43.2) at the north edge, in the middle of the lane region. Stacked SRAMs
+stand 0.096 apart (two M4 tracks), because the metal at the edges of two
+abutting SRAMs breaks M4 spacing. Every SRAM then drops by less than one
+track (0.012 here) so that its pins sit on M4 tracks, which the router
+needs to reach them.
 
 .. list-table::
    :header-rows: 1
@@ -1079,7 +1083,10 @@ Engine
      - head k + 4 under head k, both served by column stage k
 
 Cells are kept 5 clear of a head's sides, which closes the 10 channels to
-cells and taps, and 2 clear of its top and bottom. Every port is on M4 on
+cells and taps, and 2 clear of its top and bottom. The spine edge of every
+head sits on an M6 track (the north row moves up by 0.036, the south row
+down by 0.028), so that the first M6 track outside the edge keeps its
+spacing to the head's M6 obstruction. Every port is on M4 on
 the west edge, with the clock at the spine, the input stream and AHB-Lite
 north of it and the output stream, BIST and scan south of it.
 
@@ -1175,6 +1182,18 @@ the west half of its strip and back south through the east half, so both
 ends lie near the spine edge. A register that drives a ``scan_out`` pin
 ends that chain. Engine chain k runs through one of eight bands of the
 ``clk`` flops cut by y, east on every other flop and back west on the
-rest, then through chain k of heads 0 to 7, with a lockup latch
-(``DLLx1``, clocked by ``clk``) ahead of each head. Chain 8 holds the
-``hclk`` flops, and a synchronizer's first stage is moved off its end.
+rest, then through chain k of heads 0 to 3 and 7 to 4, with a lockup latch
+(``DLLx1``, clocked by ``clk``) ahead of each head. The chain runs east
+along the north row and back west along the south row, so no hop between
+heads crosses the engine (from head 3 to head 4 it would be 590 um). Chain
+8 holds the ``hclk`` flops, and a synchronizer's first stage is moved off
+its end.
+
+Every engine chain ends on a scan flop of its own, fixed at the west edge
+beside its ``scan_out`` pin, with SI from the chain and SE from ``scan_en``.
+Its D is tied high, so its inverting output holds ``scan_out`` at 0 outside
+shift, as in the RTL. This is done because the wire from the last head to
+the port does not fit the 500 ps budget outside in functional mode. It now
+ends on the SI pin of a register, with a whole cycle, and ``scan_out``
+leaves a register at the pin. Note that the extra flop inverts the chain
+once more.

@@ -13,3 +13,12 @@ head-place-synth3-174,head,place,third synthesis 16 lanes,173.88,-67.8,-1964.4,1
 head-place-synth3-198,head,place,third synthesis 16 lanes,197.64,-50.9,-464.9,21.8,1 edge over adjusted capacity,,20903,54.1,head-place-size.rst,
 head-ir-estimate-198,head,place (drop estimate),third synthesis 16 lanes,197.64,,,,,,20903,54.1,head-ir-estimate.rst,drop VDD 1.49% VSS 1.80%; SRAMs in the corridors 5.9 mV; worst at clock gates before the tree
 engine-place-synth1-862,engine,place,"first synthesis, heads of 197.64 um",861.84,-289.0,-1956.5,17.7,26 edges over adjusted capacity,,316134,84.2,engine-place-synth.rst,heads at the 16-lane size
+head-route-1,head,route (stopped in detailed routing),third synthesis 16 lanes,197.64,5.3,,,2 edges over adjusted capacity,"none: 2434 SRAM pins off their tracks (DRT-0073)",,56.5,head-route.rst,slack at global route
+head-route-2,head,route,third synthesis 16 lanes,197.64,,,,14 edges over adjusted capacity,10,,56.5,head-route.rst,M4 spacing where stacked SRAMs abut; SRAMs on leaf nets (insertion to 285 ps)
+head-route-3,head,final,third synthesis 16 lanes,197.64,19.8,0.0,19.4,11 edges over adjusted capacity (all with free tracks),0,21741,56.3,head-route.rst,"extracted; setup at SS, hold at FF; insertion 188-219 ps, skew 31 ps at SS; 66,313 cells with taps; sign-off slack and electrical pass (setup 24.7 ps, hold 20.2 ps)"
+engine-place-scan-1,engine,place,"first synthesis, routed head's view",861.84,-177.6,-628.2,6.4,21 edges over adjusted capacity,,316162,84.2,engine-place-scan.rst,scan_out ends on edge flops
+engine-place-scan-2,engine,place,"first synthesis, routed head's view",861.84,-163.7,-1016.7,6.9,18 edges over adjusted capacity,,316155,84.2,engine-place-scan.rst,heads visited 0 to 3 and 7 to 4
+engine-place-scan-3,engine,place,"first synthesis, routed head's view",861.84,0.0,0.0,4.3,16 edges over adjusted capacity,,316131,84.2,engine-place-scan.rst,lockup latches fixed beside the head pins; WNS 0 is a borrowing latch
+engine-route-1,engine,route,"first synthesis, routed head's view",861.84,0.0,0.0,18.7,7 edges over adjusted capacity,187,316131,84.4,engine-cts-route.rst,M6 spacing at the south heads' spine edge; heads' clock pins 305-327 ps at SS (estimate)
+engine-route-2,engine,route,"first synthesis, routed head's view",861.84,0.0,0.0,17.2,8 edges over adjusted capacity,256,316129,84.4,engine-cts-route.rst,spine's VSS strap 0.17 um off the south heads' pins
+engine-route-3,engine,final,"first synthesis, routed head's view",861.84,77.5,0.0,-11.6,9 edges over adjusted capacity (all with free tracks),0,317015,84.0,engine-cts-route.rst,"extracted; hold -11.6 ps at FF on one scan hop; heads' clock pins 287-298 ps at SS"

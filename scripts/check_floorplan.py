@@ -257,8 +257,9 @@ def head(args, design, sizes, config):
     for name, component in macros.items():
         x0, y0, x1, y1 = bbox(component, sizes)
         tops.setdefault(round(x0, 2), []).append(y1)
+    # Macros drop by less than one M4 track to put their pins on tracks
     for x, column_tops in sorted(tops.items()):
-        report.check(abs(max(column_tops) - core[3]) < 0.01,
+        report.check(abs(max(column_tops) - core[3]) < 0.05,
                      f"column at x {x} reaches the far edge of the core")
 
     # Pins on the spine edge, clock mid-edge

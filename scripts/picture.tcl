@@ -11,6 +11,8 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/Power" visible $::env(SHOW_GRID)
 gui::set_display_controls "Nets/Ground" visible $::env(SHOW_GRID)
+gui::set_display_controls "Nets/Signal" visible $::env(SHOW_ROUTING)
+gui::set_display_controls "Nets/Clock" visible $::env(SHOW_ROUTING)
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false

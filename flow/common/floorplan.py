@@ -33,6 +33,9 @@ HEAD_COLUMNS = [
 ]
 HEAD_SHORT_COLUMN = {"name": "short", "orient": "R0", "macros": ["u_wscale", "u_qry"]}
 HEAD_CHANNEL = 20.0
+# Stacked SRAMs stand two M4 tracks apart, since the metal at their edges
+# breaks M4 spacing where they abut
+MACRO_GAP = 0.096
 HEAD_MASTERS = {
     "u_lat": "fakeram_256x128",
     "u_wgt": "fakeram_256x128",
@@ -188,22 +191,25 @@ def head(args):
     columns_x = [snap_down(x - left, SITE) + left for x in columns_x]
     columns_x[3] = max(columns_x[3], right - width - SITE)
     placements = []
+    column_bottom = top
     for column, x in zip(HEAD_COLUMNS, columns_x):
-        y = top
+        y = top + MACRO_GAP
         for macro in column["macros"]:
             role = re.sub(r"\d+$", "", macro)
             height = sizes[role][1]
-            y -= height
+            y -= height + MACRO_GAP
             placements.append((macro, HEAD_MASTERS[role], x, y, column["orient"], column["name"]))
-        if abs(top - y - 168.0) > 0.01:
-            sys.exit(f"floorplan: column {column['name']} is {top - y:.2f} um high, not 168")
+        gaps = MACRO_GAP * (len(column["macros"]) - 1)
+        if abs(top - y - gaps - 168.0) > 0.01:
+            sys.exit(f"floorplan: column {column['name']} holds {top - y - gaps:.2f} um of SRAMs, not 168")
+        column_bottom = min(column_bottom, y)
     lane_left = columns_x[1] + width
     lane_right = columns_x[2]
     short_x = snap_down((lane_left + lane_right - width) / 2 - left, SITE) + left
-    y = top
+    y = top + MACRO_GAP
     for macro in HEAD_SHORT_COLUMN["macros"]:
         height = sizes[macro][1]
-        y -= height
+        y -= height + MACRO_GAP
         placements.append((macro, HEAD_MASTERS[macro], short_x, y,
                            HEAD_SHORT_COLUMN["orient"], HEAD_SHORT_COLUMN["name"]))
 
@@ -213,7 +219,7 @@ def head(args):
         lines.append(f"place_macro_by_query {master} {macro} {x:.3f} {y:.3f} {orient}")
 
     # Corridors run from an outer column's pins over the inner column, as high as the columns
-    column_bottom = top - 168.0 - 1.08
+    column_bottom -= 1.08
     corridors = [
         f"{{{left + width:.3f} {column_bottom:.3f} {columns_x[1] + width + 2.0:.3f} {top:.3f}}}",
         f"{{{columns_x[2] - 2.0:.3f} {column_bottom:.3f} {columns_x[3]:.3f} {top:.3f}}}",

@@ -192,6 +192,102 @@ proc drive_port {bterm net buffer} {
   [$inst findITerm Y] connect $port_net
 }
 
+# Free place for a cell in the row under y, east of x, clear of fixed cells
+proc free_site {master x y} {
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if { $y >= [$box yMin] && $y < [$box yMax] } {
+      set row $candidate
+    }
+  }
+  if { $row eq "" } {
+    error "scan stitch: no row at y [ord::dbu_to_microns $y]"
+  }
+  set box [$row getBBox]
+  set site [$row getSpacing]
+  set x [expr { [$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site }]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} } {
+      set other [$inst getBBox]
+      if { [$other yMax] > [$box yMin] && [$other yMin] < [$box yMax] } {
+        lappend fixed [list [$other xMin] [$other xMax]]
+      }
+    }
+  }
+  while { $x + $width <= [$box xMax] } {
+    set clear 1
+    foreach span $fixed {
+      lassign $span low high
+      if { $x < $high && $x + $width > $low } {
+        set clear 0
+        set x [expr { [$box xMin] + (($high - [$box xMin] + $site - 1) / $site) * $site }]
+        break
+      }
+    }
+    if { $clear } {
+      return [list $x [$box yMin] [$row getOrient]]
+    }
+  }
+  error "scan stitch: no free site in [$row getName]"
+}
+
+# End a chain on a scan flop of its own at the edge, beside its port. Its D
+# is tied high, so its QN holds the port at 0 outside shift, and the long
+# way from the chain's last head is timed only through SI.
+proc edge_flop {bterm net clock_net enable_net flop_master tie_master} {
+  set block [ord::get_db_block]
+  set port_net [$bterm getNet]
+  lassign [constant_driver $port_net] kind driver
+  if { $kind eq "logic" } {
+    error "scan stitch: [$bterm getName] is driven by [$driver getName], not a constant"
+  }
+  set name "scan_end_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+
+  # Flop fixed on the first free site of the port's row
+  set flop [odb::dbInst_create $block $flop_master $name]
+  lassign [$bterm getFirstPinLocation] ok x y
+  set core [$block getCoreArea]
+  lassign [free_site $flop_master [expr { [$core xMin] + 2 * [$flop_master getHeight] }] $y] x y orient
+  $flop setOrient $orient
+  $flop setLocation $x $y
+  $flop setPlacementStatus FIRM
+
+  # High data from a tie cell beside it
+  set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+  $tie setLocation [expr { $x + [$flop_master getWidth] }] $y
+  $tie setPlacementStatus PLACED
+  set tie_net [stitch_net "${name}_d"]
+  [$tie findITerm H] connect $tie_net
+  [$flop findITerm D] connect $tie_net
+  [$flop findITerm SI] connect $net
+  [$flop findITerm SE] connect $enable_net
+  [$flop findITerm CLK] connect $clock_net
+
+  # A buffer from a constant is fed from the flop, a tie cell gives way to it
+  if { $kind eq "buffer" } {
+    set input [$driver findITerm A]
+    $input disconnect
+    set net [stitch_net "${name}_q"]
+    $input connect $net
+    [$flop findITerm QN] connect $net
+  } else {
+    foreach iterm [$port_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        $iterm disconnect
+      }
+    }
+    if { $kind eq "tie" } {
+      odb::dbInst_destroy $driver
+    }
+    [$flop findITerm QN] connect $port_net
+  }
+  puts "scan stitch: [$bterm getName] ends on $name at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
 # Scan flop that drives an output port through buffers or inverters
 proc port_flop {bterm} {
   set net [$bterm getNet]
@@ -296,6 +392,20 @@ foreach inst [$block getInsts] {
 }
 set heads [lsort -integer -index 0 $heads]
 
+# Chains visit the north row west to east and the south row back west, so
+# no hop between heads crosses the engine. From head 3 to head 4 the hop was
+# 590 um and missed the clock by 178 ps.
+set north {}
+set south {}
+foreach item $heads {
+  if { [lindex $item 0] < [llength $heads] / 2 } {
+    lappend north $item
+  } else {
+    set south [linsert $south 0 $item]
+  }
+}
+set heads [concat $north $south]
+
 if { [llength $heads] == 0 } {
   # A head has all its flops on clk
   if { [dict size $domains] != 1 } {
@@ -311,6 +421,10 @@ if { [llength $heads] == 0 } {
   }
 } else {
   # Engine chains 0 to 7 run through the clk flops, then chain k of every head
+  # in the order above
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  set edge_master [$db findMaster SDFHx1_$suffix]
+  set tie_master [$db findMaster TIEHIx1_$suffix]
   set core_chains [order_chains [dict get $domains clk] 8 0]
   set old_nets {}
   for {set k 0} {$k < 8} {incr k} {
@@ -347,7 +461,12 @@ if { [llength $heads] == 0 } {
       set net [stitch_net "scan_head_[lindex $item 0]_$k"]
       $head_out connect $net
     }
-    close_chain [lindex $scan_outputs $k] [lindex $ends $k] $net $buffer
+    if { [lindex $ends $k] ne "" } {
+      close_chain [lindex $scan_outputs $k] [lindex $ends $k] $net $buffer
+    } else {
+      edge_flop [lindex $scan_outputs $k] $net [[$block findBTerm clk] getNet] $scan_enable_net \
+        $edge_master $tie_master
+    }
     puts "scan stitch: chain $k has [llength $chain] engine flops and [llength $heads] heads"
   }
 
@@ -373,7 +492,12 @@ if { [llength $heads] == 0 } {
   # Chain 8 holds the hclk flops
   set chain [settle_end [lindex [order_chains [dict get $domains hclk] 1 0] 0] hclk]
   set net [link_flops $chain [[lindex $scan_inputs 8] getNet]]
-  close_chain [lindex $scan_outputs 8] [lindex $ends 8] $net $buffer
+  if { [lindex $ends 8] ne "" } {
+    close_chain [lindex $scan_outputs 8] [lindex $ends 8] $net $buffer
+  } else {
+    edge_flop [lindex $scan_outputs 8] $net [[$block findBTerm hclk] getNet] $scan_enable_net \
+      $edge_master $tie_master
+  }
   puts "scan stitch: chain 8 has [llength $chain] flops"
 }
 

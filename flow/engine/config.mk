@@ -17,7 +17,7 @@ export CORE_AREA = 0.54 0.54 861.30 436.86
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../common/post_floorplan.tcl
 
 # Heads, with a row cut of 5 um that closes the 10 um channels to cells
-export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))../common/macro_place.tcl
+export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 2
@@ -35,10 +35,25 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))../common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
 
-# Clock tree
-export HOLD_SLACK_MARGIN = 20
+# Repair at both corners, with the heads' view of each
+HEAD_VIEWS = $(WORK_HOME)/../head/results/asap7/head/base/mla_head
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(HEAD_VIEWS)_WC.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HEAD_VIEWS)_BC.lib
+export LAYER_PARASITICS_FILE = $(dir $(DESIGN_CONFIG))../common/parasitics.tcl
+
+# Clock tree to the heads' clock pins and the spine's flops, balanced
+# against the heads' own insertion. Only the largest SLVT buffers and a
+# slew aim of 60 ps bring the heads' pins to about 320 ps, from 384.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 60 \
+  -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/pre_cts.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/post_cts.tcl
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 25
 
 # M8 and M9 need a resistance for the final report's drop analysis
 export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))layer_rc.tcl

@@ -41,8 +41,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))../common/scan_stitch.tcl
 
-# Clock tree
-export HOLD_SLACK_MARGIN = 20
+# Repair at both corners, with the SRAMs' single view in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(dir $(DESIGN_CONFIG))../common/parasitics.tcl
+
+# Clock tree of SLVT buffers, which cut the insertion from about 320 ps to
+# 210 ps, then repair against port budgets that follow it
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/pre_cts.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/post_cts.tcl
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 25
 
 # Reports
 export SKIP_REPORT_METRICS = 1
