@@ -17,10 +17,10 @@ test:
 bench-sim:
 	$(PYTHON) scripts/bench_sim.py --out $(BUILD)/bench_sim
 
-# Lock, design, bench and mutants at both levels
+# Lock, design, bench, coverage and mutants at both levels
 ci-function:
-	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-engine
-	$(SIGNOFF) run signoff/head.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-head
+	$(SIGNOFF) run signoff/engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-engine
+	$(SIGNOFF) run signoff/head.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-head
 
 # The head placed through global placement, proved equal to its RTL
 ci-equivalence: ci-layout

@@ -1197,3 +1197,40 @@ the port does not fit the 500 ps budget outside in functional mode. It now
 ends on the SI pin of a register, with a whole cycle, and ``scan_out``
 leaves a register at the pin. Note that the extra flop inverts the chain
 once more.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. Both levels have
+been routed from it, and the outlines below are fixed. A later RTL change
+needs a reason from a report, a review finding or a failing test, and goes
+into the design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization at freeze
+   * - head
+     - 197.64 x 197.64
+     - 0.54 to 197.10 on both axes
+     - 54.1% placed, 56.3% routed (cells and taps plus SRAMs)
+   * - engine
+     - 861.84 x 437.4
+     - 0.54 to 861.30 by 0.54 to 436.86
+     - 84.2%, counting the eight heads as macros
+
+The last changes before the freeze, each with its reason:
+
+* ``LANES`` set to 16, the value nearest the planned size (record *First
+  synthesis*).
+* The drain's output-beat write decoded into fixed slices, because the
+  RTL as read back from synthesis lost six values of each beat (design
+  review DR-31).
+* The weight-scale maxima kept through a core reset, like the weights,
+  because a rerun on kept weights gave zeros (found by the engine's
+  reset run).
+* The head's assertions disabled while its reset is unknown, because they
+  fired in four-state simulation before reset had acted.
