@@ -107,7 +107,7 @@ $$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.in $$($(1)_STAMPS)/route.done
 	touch $$@
 
 $$($(1)_STAMPS)/gds.done: $$($(1)_STAMPS)/gds.in $$($(1)_STAMPS)/final.done
-	$$($(1)_FLOW) do-gds
+	$$($(1)_FLOW) $$($(2)_GDS_ARGS) do-gds
 	touch $$@
 
 # Abstract and one timing view per corner, each in its own session
@@ -170,6 +170,27 @@ $(eval $(call level_rules,engine,ENGINE))
 ENGINE_NEEDS ?= $(head_STAMPS)/views.done
 $(engine_STAMPS)/synth.done: $(ENGINE_NEEDS)
 $(engine_STAMPS)/gds.done: $(head_STAMPS)/gds.done
+
+# Hold and slew ECO on the routed engine, a flow variant of its own that starts from
+# the final database. The final report then extracts and writes the
+# variant's database, DEF, netlist and SPEF, and the GDS is streamed from it.
+ENGINE_ECO_FLOW = $(engine_FLOW) FLOW_VARIANT=eco
+ENGINE_ECO_RESULTS = $(engine_WORK)/results/asap7/engine/eco
+ENGINE_GDS_ARGS = FLOW_VARIANT=eco
+$(engine_STAMPS)/eco.in: $(engine_STAMPS)/final.in FORCE
+	@$(STAMP) $@ --stage final --after $< --config $(engine_CONFIG) flow/engine/eco.tcl
+$(engine_STAMPS)/eco.done: $(engine_STAMPS)/eco.in $(engine_STAMPS)/final.done
+	rm -f $(ENGINE_ECO_RESULTS)/6_*
+	$(ENGINE_ECO_FLOW) ECO_SOURCE_DIR=$(engine_RESULTS) run \
+		RUN_SCRIPT=$(abspath flow/engine/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(ENGINE_ECO_FLOW) do-6_report
+	$(foreach corner,$(REPORT_CORNERS),$(ENGINE_ECO_FLOW) CORNER=$(corner) CORNERS= REPORT_STAGE=6_final \
+		run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl) RUN_LOG_NAME_STEM=8_report_6_final_$(corner) &&) true
+	touch $@
+$(engine_STAMPS)/gds.done: $(engine_STAMPS)/eco.done
+
+.PHONY: engine-eco
+engine-eco: $(engine_STAMPS)/eco.done
 
 # Floorplan and scan targets of the placed levels
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

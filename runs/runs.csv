@@ -22,3 +22,4 @@ engine-place-scan-3,engine,place,"first synthesis, routed head's view",861.84,0.
 engine-route-1,engine,route,"first synthesis, routed head's view",861.84,0.0,0.0,18.7,7 edges over adjusted capacity,187,316131,84.4,engine-cts-route.rst,M6 spacing at the south heads' spine edge; heads' clock pins 305-327 ps at SS (estimate)
 engine-route-2,engine,route,"first synthesis, routed head's view",861.84,0.0,0.0,17.2,8 edges over adjusted capacity,256,316129,84.4,engine-cts-route.rst,spine's VSS strap 0.17 um off the south heads' pins
 engine-route-3,engine,final,"first synthesis, routed head's view",861.84,77.5,0.0,-11.6,9 edges over adjusted capacity (all with free tracks),0,317015,84.0,engine-cts-route.rst,"extracted; hold -11.6 ps at FF on one scan hop; heads' clock pins 287-298 ps at SS"
+engine-eco-1,engine,final (hold ECO),"first synthesis, routed head's view",861.84,77.5,0.0,10.4,9 edges over adjusted capacity (all with free tracks),0,317015,84.0,engine-eco-signoff.rst,"extracted; two HB3xp67 before scan SI pins, hold at FF -11.6 to +10.4 ps; sign-off slack passes (setup 516.7 ps, hold 6.8 ps); electrical fails slew 325.7 ps on a scan_en net; drop VDD 0.48% VSS 0.59%"
