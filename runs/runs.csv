@@ -23,3 +23,11 @@ engine-route-1,engine,route,"first synthesis, routed head's view",861.84,0.0,0.0
 engine-route-2,engine,route,"first synthesis, routed head's view",861.84,0.0,0.0,17.2,8 edges over adjusted capacity,256,316129,84.4,engine-cts-route.rst,spine's VSS strap 0.17 um off the south heads' pins
 engine-route-3,engine,final,"first synthesis, routed head's view",861.84,77.5,0.0,-11.6,9 edges over adjusted capacity (all with free tracks),0,317015,84.0,engine-cts-route.rst,"extracted; hold -11.6 ps at FF on one scan hop; heads' clock pins 287-298 ps at SS"
 engine-eco-1,engine,final (hold ECO),"first synthesis, routed head's view",861.84,77.5,0.0,10.4,9 edges over adjusted capacity (all with free tracks),0,317015,84.0,engine-eco-signoff.rst,"extracted; two HB3xp67 before scan SI pins, hold at FF -11.6 to +10.4 ps; sign-off slack passes (setup 516.7 ps, hold 6.8 ps); electrical fails slew 325.7 ps on a scan_en net; drop VDD 0.48% VSS 0.59%"
+own-flat-func-SS,engine and heads flat,final,"final engine and head netlists, before the hold ECO",861.84,20.1,0.0,-11.9,,,,,own-checks.rst,"hold miss scan_in[6] to a flop's SI; clk port to head pins 296.8-307.2 ps (target 270), pin spread 10.3 ps, head pin to flops 200.5 ps, head skew 31.0 ps, insertion 511.5 ps, skew 45.4 ps"
+own-flat-func-FF,engine and heads flat,final,"final engine and head netlists, before the hold ECO",861.84,299.2,0.0,-19.6,,,,,own-checks.rst,hold miss scan_in[6] to a flop's SI
+own-flat-shift-SS,engine and heads flat,final,"final engine and head netlists, before the hold ECO",861.84,510.0,0.0,-11.9,,,,,own-checks.rst,hold miss scan_in[6] to a flop's SI
+own-flat-shift-FF,engine and heads flat,final,"final engine and head netlists, before the hold ECO",861.84,818.2,0.0,-19.6,,,,,own-checks.rst,hold miss scan_in[6] to a flop's SI
+own-flat-bist-SS,engine and heads flat,final,"final engine and head netlists, before the hold ECO",861.84,20.1,0.0,-11.9,,,,,own-checks.rst,hold miss scan_in[6] to a flop's SI
+own-flat-bist-FF,engine and heads flat,final,"final engine and head netlists, before the hold ECO",861.84,299.2,0.0,-19.6,,,,,own-checks.rst,hold miss scan_in[6] to a flop's SI
+own-vt-mix,head,final,third synthesis 16 lanes,197.64,,,,,,21741,56.3,own-checks.rst,"SLVT 7.1% of the head, 1.9% of the engine, 6.8% of all levels (target 32%)"
+head-signoff-1,head,sign-off,16 lanes routed,197.64,24.7,0.0,20.2,,0,21741,56.3,head-signoff.rst,22 checks pass; record had no row; IR 0.50% fed over all M6 pins; power 98.3 mW

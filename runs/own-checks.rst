@@ -1,0 +1,382 @@
+Own checks on the final layout
+==============================
+
+The project's own sign-off scripts (``signoff/scripts``) were run on the
+final layout of both levels: the routed head (``6_final`` of
+``build/head``, views ``mla_head_WC``, ``mla_head_TC`` and ``mla_head_BC``)
+and the engine at its final stage before the hold ECO (``6_final`` of
+``build/engine``, flow variant ``base``). The ECO variant was not checked.
+Every run used at most three threads in all. The results went to a build
+folder of their own, so you can repeat a run by adding ``--out`` to the
+target's ``*_ARGS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Misses
+   * - ``make flat-timing``
+     - FAIL
+     - hold in every mode (-11.9 ps at SS, -19.6 ps at FF), engine port
+       to a head's clock pin (307.2 ps against 270 ps)
+   * - ``make vt-mix``
+     - PASS
+     -
+   * - ``make scan-shift``
+     - PASS in the simulator, Verilator build of the head not finished
+     -
+   * - ``make four-state``
+     - PASS
+     -
+   * - ``make bist-netlist``
+     - PASS
+     -
+
+The scripts had been written against stand-ins. The scan shift and the
+BIST run needed a change to fit the real data, and the flat timing got an
+option to run its sessions side by side (see Script changes). The bad
+cases (``make test-scripts``, run on one core) still fail as they should,
+and all eight tests pass.
+
+Flat timing
+-----------
+
+.. code-block:: text
+
+   make flat-timing FLAT_TIMING_ARGS="--jobs 2 --threads 1 --out ..."
+
+Each of the six sessions links the engine's netlist with the head's,
+reads the engine's SPEF and the head's SPEF eight times, and takes about
+20 minutes on one thread (7 GB). Reading the constraints alone takes
+about 8 minutes, because the port budgets count from the mean clock
+arrival, which needs a full timing update of the flat design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Result
+   * - func
+     - SS
+     - 20.1
+     - 0.0
+     - -11.9
+     - FAIL
+   * - func
+     - FF
+     - 299.2
+     - 0.0
+     - -19.6
+     - FAIL
+   * - shift
+     - SS
+     - 510.0
+     - 0.0
+     - -11.9
+     - FAIL
+   * - shift
+     - FF
+     - 818.2
+     - 0.0
+     - -19.6
+     - FAIL
+   * - bist
+     - SS
+     - 20.1
+     - 0.0
+     - -11.9
+     - FAIL
+   * - bist
+     - FF
+     - 299.2
+     - 0.0
+     - -19.6
+     - FAIL
+
+.. code-block:: text
+
+   flat: pass: func SS setup WNS ps 20.1 (target >= 0)
+   flat: FAIL: func SS hold WNS ps -11.9 (target >= 0)
+   flat: FAIL: func FF hold WNS ps -19.6 (target >= 0)
+   flat: FAIL: 7 targets missed or not measured
+
+Every session found all loaded nets annotated, no unconstrained endpoint,
+no unclocked register and no flop without its clock edge.
+
+Setup is met in every mode at both corners. The worst hold path is the
+same in every mode and at both corners. It runs from ``scan_in[6]``,
+whose minimum input delay is 0 from the mean clock arrival, to the SI pin
+of ``u_output.g_entry[3].word[257]``, whose clock arrives about 85 ps
+after that mean (SS, with the derates):
+
+.. code-block:: text
+
+   Startpoint: scan_in[6] (input port clocked by clk)
+   Endpoint: u_output.g_entry[3].word[257]$_DFF_P_
+     423.3 v input external delay
+     512.6 v u_output.g_entry[3].word[257]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+     508.7 ^ u_output.g_entry[3].word[257]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -11.9   slack (VIOLATED)
+
+The sessions report only the worst path of each group, so the number of
+endpoints that miss hold is not known. The engine's own final run reports
+the same kind of miss (-11.6 ps at FF on one scan hop, in *Engine clock
+tree and routing*). The hold ECO on the
+engine is meant to remove it, and this run must be repeated on the ECO's
+netlist and SPEF (``--engine-netlist``, ``--engine-spef``).
+
+The clock tree of ``clk``, functional mode at SS with the late derate,
+over 119,656 flops (14,204 in each head and 6,024 in the engine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+     - Result
+   * - engine ``clk`` port to the latest flop
+     - at most 590 ps
+     - 511.5 ps
+     - pass
+   * - skew over every flop of both levels
+     - at most 100 ps
+     - 45.4 ps (466.1 to 511.5 ps)
+     - pass
+   * - engine port to each head's clock pin
+     - at most 270 ps
+     - 296.8 to 307.2 ps
+     - FAIL
+   * - spread of the eight head pins
+     - at most 25 ps
+     - 10.3 ps
+     - pass
+   * - head clock pin to its latest flop
+     - at most 280 ps
+     - 200.2 to 200.5 ps
+     - pass
+   * - skew inside a head
+     - at most 50 ps
+     - 31.0 ps in every head
+     - pass
+   * - engine flops
+     - balanced to the heads' flops
+     - 467.5 to 511.5 ps
+     -
+
+.. code-block:: text
+
+   flat: u_head_3: pin 307.1 ps, 14204 flops from 476.5 to 507.5 ps
+   flat: u_head_5: pin 296.8 ps, 14204 flops from 466.1 to 497.0 ps
+   flat: engine: 6024 flops from 467.5 to 511.5 ps
+   flat: FAIL: port to head clock pin ps (latest) 307.2 (target <= 270)
+   flat: pass: clock insertion ps (latest flop) 511.5 (target <= 590)
+   flat: pass: clock skew ps (every flop) 45.4 (target <= 100)
+
+The port-to-pin segment misses its 270 ps by 37 ps, as the engine's own
+run estimated, while the head uses 200 ps of its 280 ps, so the total
+keeps 79 ps of its 590 ps. A head's pin is timed at the input of its first
+clock buffer, since the timer keeps no arrival on a hierarchical pin.
+
+Not checked: the trees of ``hclk`` and of the shift and BIST modes, slew,
+capacitance and the port budgets, which the sign-off command judges for
+each level. TT was not run.
+
+Vt mix and utilization
+----------------------
+
+.. code-block:: text
+
+   make vt-mix
+
+.. code-block:: text
+
+   vt: head: 60783 cells, LVT 5507, RVT 50984, SLVT 4292, other 0, 12 macros or blocks
+   vt: engine: 30898 cells, LVT 8139, RVT 22166, SLVT 593, other 0, 8 macros or blocks
+   vt: head core 196.56 x 196.56 um, cells, taps and macros 21741 um2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+     - Result
+   * - SLVT share of the head
+     - at most 32%
+     - 7.1%
+     - pass
+   * - SLVT share of the engine
+     - at most 32%
+     - 1.9%
+     - pass
+   * - SLVT share of all levels (517,162 cells)
+     - at most 32%
+     - 6.8%
+     - pass
+   * - head utilization from its final DEF
+     - 54%, within 6 points
+     - 56.3%
+     - pass
+
+Fill, decap and tap cells are not counted in the Vt mix. The core of the
+DEF matches ``CORE_AREA`` of the head's settings. Not checked: where the
+SLVT cells sit, and the engine's utilization.
+
+Scan shift
+----------
+
+.. code-block:: text
+
+   make scan-shift SCAN_SHIFT_ARGS="--simulator project --jobs 1 --out ..."
+
+Both levels were shifted in the simulator, in four states. The head's
+eight chains:
+
+.. code-block:: text
+
+   scan: head chain 0: 1775 flops, not inverting
+   scan: head chain 1: 1776 flops, inverting
+   scan: pass: head chains from 1775 to 1776 flops, spread 0.1% (target <= 10%)
+
+Chains 0, 2, 4 and 6 hold 1,775 flops and do not invert, and chains 1, 3,
+5 and 7 hold 1,776 and invert. The 14,204 flops of the head are all on a
+chain, and so are the engine's 6,107 scan flops. In the engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - In the engine
+     - Lockup latches
+     - Output
+   * - 0, 4
+     - 14,952
+     - 752
+     - 8
+     - upright
+   * - 2, 6
+     - 14,953
+     - 753
+     - 8
+     - inverted
+   * - 1, 3, 5, 7
+     - 14,961
+     - 753
+     - 8
+     - inverted
+   * - 8 (``hclk``)
+     - 85
+     - 85
+     - 0
+     - inverted
+
+.. code-block:: text
+
+   scan: pass: chain 3 passes heads 0 1 2 3 7 6 5 4 behind a lockup latch each (expected 0 1 2 3 7 6 5 4)
+   scan: pass: chain 3 ends on an engine scan flop with D tied high
+   scan: pass: chain 3: pattern emerges after 14961 cycles, inverted (netlist: 14961 flops, inverted)
+   scan: pass: chain 8: pattern emerges after 85 cycles, inverted (netlist: 85 flops, inverted)
+   scan: PASS
+
+Every chain of both levels gave its input back after exactly as many
+cycles as it holds flops, with the polarity traced from the netlist. The
+head took 8 s and the engine 50 s.
+
+The default Verilator run of the head was started as well (``make
+scan-shift`` without options, one build job). With one job Verilator puts
+the whole netlist into a single C++ file, and its compile had not ended
+after 40 minutes, so it was stopped. Give ``--jobs 3`` or more, or use the
+simulator. The engine was not built in Verilator.
+
+Not checked: capture with ``scan_en`` low, the timing of the shift path
+(the flat timing's shift sessions cover it), and coverage.
+
+Four-state reset
+----------------
+
+.. code-block:: text
+
+   make four-state
+
+.. code-block:: text
+
+   four-state: simulating the engine's netlist (23 files)
+   four-state: resets released at 18.904 ns
+   four-state: checked 64 cycles, 0 unknown values
+   four-state: PASS
+
+The final netlists of both levels were simulated from an unknown start.
+``in_ready``, ``out_valid``, ``out_last``, ``mbist_done`` and
+``mbist_fail`` were known at every ``clk`` edge, and ``hreadyout`` and
+``hresp`` at every ``hclk`` edge, for the 64 cycles after reset. Not
+checked: data outputs and any later cycle.
+
+BIST on netlists
+----------------
+
+.. code-block:: text
+
+   make bist-netlist
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Memories that fail
+     - Result
+   * - ``+test=bist``
+     - none
+     - ``mbist_fail`` 0, ``BENCH PASS``
+   * - ``+test=bist_fault +mbist_fault``
+     - every ``u_wscale``, ``u_acc1`` of head 2, ``u_wgt3`` of head 7
+     - ``mbist_fail`` 1, ``BENCH PASS``
+   * - ``+test=bist_fault_all +mbist_fault_all``
+     - all 96
+     - ``mbist_fail`` 1, ``BENCH PASS``
+
+.. code-block:: text
+
+   [5936.6 ns] BIST done after 5304 cycles, mbist_fail 1
+   BENCH PASS
+
+Each run took about 10 s in the simulator. The testbench reads back the
+four ``BIST_FAIL`` registers and checks them against the memories that the
+models make fail, in all three memory types. No other testbench run was
+taken on the netlists.
+
+Script changes
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Did not fit
+     - Change
+   * - ``scan_shift.py``
+     - a head chain passes a ``CKINVDCx20`` inverter, which the tracer took
+       for a dead end (chain 1 broke after 771 flops)
+     - ``CKINVDC`` cells are followed as inverters
+   * - ``scan_shift.py``
+     - the engine's chains visit heads 0 to 3 and then 7 to 4, so the check
+       of the order failed on every chain
+     - the order is 0 to 3 then 7 to 4, each head straight behind a lockup
+       latch, and each chain must end on an engine scan flop with D tied
+       high
+   * - ``bist_netlist.py``
+     - the twelfth bench run ``bist_fault_all`` was not run
+     - runs ``bist``, ``bist_fault`` and ``bist_fault_all`` with the
+       plusargs of ``design.json``, and fails when one is missing
+   * - ``flat_timing.py``
+     - six sessions of 20 minutes run one after the other
+     - ``--jobs`` runs sessions side by side, and each session's lines are
+       labelled with its mode and corner
+
+``four_state.py`` and ``vt_mix.py`` ran on the real data unchanged.
