@@ -24,8 +24,8 @@ target's ``*_ARGS``.
      - PASS
      -
    * - ``make scan-shift``
-     - PASS in the simulator, Verilator build of the head not finished
-     -
+     - PASS in the simulator, FAIL in Verilator (head)
+     - in Verilator every head chain emerges 3 to 21 cycles early
    * - ``make four-state``
      - PASS
      -
@@ -292,8 +292,52 @@ head took 8 s and the engine 50 s.
 The default Verilator run of the head was started as well (``make
 scan-shift`` without options, one build job). With one job Verilator puts
 the whole netlist into a single C++ file, and its compile had not ended
-after 40 minutes, so it was stopped. Give ``--jobs 3`` or more, or use the
-simulator. The engine was not built in Verilator.
+after 40 minutes, so it was stopped. The same testbench and files were then
+built by hand with ``--output-groups 0`` (one C++ file for each
+generated file, finished on three jobs) and run with the script's
+options. In Verilator every head
+chain shifts too early, so this run fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - flops
+     - 1775
+     - 1776
+     - 1775
+     - 1776
+     - 1775
+     - 1776
+     - 1775
+     - 1776
+   * - cycles in Verilator
+     - 1770
+     - 1772
+     - 1754
+     - 1770
+     - 1758
+     - 1759
+     - 1772
+     - 1773
+
+The polarity is right on every chain. A pattern that emerges early means
+that some flops pass their input on in the same edge, which is a race of
+the zero-delay simulation (a flop whose clock comes later through the
+tree, or through a clock gate's model, samples its neighbour's new value).
+The head's own routed run meets hold (19.4 ps at FF), and the simulator, which
+settles the whole clock tree before any flop updates, shifts exactly. The
+Verilator result is therefore taken as a fault of that simulation, but it
+is a FAIL of the default target until the script uses the simulator by
+default or the race is removed. The engine was not built in Verilator.
 
 Not checked: capture with ``scan_en`` low, the timing of the shift path
 (the flat timing's shift sessions cover it), and coverage.

@@ -13,7 +13,7 @@ import cell_models  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 SIMULATE = ROOT / "tools/simulate.sh"
-RUNS = {"bist": ["+test=bist"], "bist_fault": ["+test=bist_fault", "+mbist_fault"]}
+RUNS = ["bist", "bist_fault", "bist_fault_all"]
 
 
 def main():
@@ -34,6 +34,16 @@ def main():
         bench_files = [ROOT / name for name in bench["files"]]
         period = design["clocks"][0]["period_ns"]
         timescale = bench.get("timescale", "1ns/1ps")
+
+        # Take each BIST run's plusargs from the bench's list
+        runs = {}
+        for entry in bench["plusargs"]:
+            words = entry.split()
+            if words and words[0].startswith("+test=") and words[0][6:] in RUNS:
+                runs[words[0][6:]] = words
+        missing = [name for name in RUNS if name not in runs]
+        if missing:
+            raise cell_models.Failure(f"design.json lists no bench run {', '.join(missing)}")
         for path in (args.netlist, args.head_netlist):
             if not path.is_file():
                 raise cell_models.Failure(f"missing netlist {path}")
@@ -49,7 +59,8 @@ def main():
         print(f"bist: {bench['top']} on {args.netlist} and {args.head_netlist}", flush=True)
 
         # Run each BIST run in four states and read its verdict
-        for name, plusargs in RUNS.items():
+        for name in RUNS:
+            plusargs = runs[name]
             log_path = args.out / f"{name}.log"
             print(f"bist: run {' '.join(plusargs)}", flush=True)
             command = [str(SIMULATE), str(file_list), bench["top"], *plusargs, f"+period_ns={period}",

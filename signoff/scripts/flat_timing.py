@@ -2,6 +2,7 @@
 # Flat timing across the engine and its heads
 
 import argparse
+import concurrent.futures
 import os
 import pathlib
 import re
@@ -86,7 +87,7 @@ def run_session(args, mode, corner, clock_figures, log_path):
                     continue
                 figures[match.group(1)] = float(match.group(2))
             elif line.startswith("flat:") or line.startswith("Error"):
-                print(f"  {line}", flush=True)
+                print(f"  {mode} {corner}: {line}", flush=True)
         process.wait()
     return process.returncode, figures
 
@@ -150,7 +151,8 @@ def main():
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--clock-mode", default="func", help="mode whose SS session measures the tree")
     parser.add_argument("--heads", type=int, default=8)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="threads of each timer session")
+    parser.add_argument("--jobs", type=int, default=1, help="timer sessions at once")
     parser.add_argument("--sta", default=os.environ.get("STA_EXE", "sta"))
     parser.add_argument("--out", type=pathlib.Path, default=build / "scripts/flat_timing")
     args = parser.parse_args()
@@ -169,18 +171,25 @@ def main():
     if args.clock_mode not in modes or "SS" not in corners:
         verdict.fail(f"the tree is measured in mode {args.clock_mode} at SS, which this run leaves out")
         return 1
-    for mode in modes:
-        for corner in corners:
-            clock_figures = mode == args.clock_mode and corner == "SS"
-            log_path = args.out / f"{mode}_{corner}.log"
-            print(f"flat: session {mode} {corner}, log {log_path}", flush=True)
-            code, figures = run_session(args, mode, corner, clock_figures, log_path)
-            if code != 0 or "unparsed" in figures:
-                verdict.fail(f"{mode} {corner}: the session ended with code {code}")
-                continue
-            session_checks(verdict, mode, corner, figures)
-            if clock_figures:
-                clock_checks(verdict, args.heads, figures)
+    sessions = [(mode, corner) for mode in modes for corner in corners]
+
+    def start(mode, corner):
+        log_path = args.out / f"{mode}_{corner}.log"
+        print(f"flat: session {mode} {corner}, log {log_path}", flush=True)
+        return run_session(args, mode, corner, mode == args.clock_mode and corner == "SS", log_path)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(args.jobs, 1)) as pool:
+        results = [pool.submit(start, mode, corner) for mode, corner in sessions]
+        results = [result.result() for result in results]
+
+    # Judge the sessions in order
+    for (mode, corner), (code, figures) in zip(sessions, results):
+        if code != 0 or "unparsed" in figures:
+            verdict.fail(f"{mode} {corner}: the session ended with code {code}")
+            continue
+        session_checks(verdict, mode, corner, figures)
+        if mode == args.clock_mode and corner == "SS":
+            clock_checks(verdict, args.heads, figures)
 
     # Summary table
     with open(args.out / "summary.tsv", "w") as summary:

@@ -16,11 +16,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 BALANCE_MAX = 0.10
 HEAD_CHAINS = 8
 ENGINE_CHAINS = 9
-HEADS = 8
+HEAD_ORDER = [0, 1, 2, 3, 7, 6, 5, 4]
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^DLLx")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 MATCH_WINDOW = 64
 
 
@@ -59,6 +59,7 @@ def trace_chain(connectivity, index, head_chains=None):
     flops = latches = own = 0
     inversions = 0
     heads = []
+    elements = []
     net = start
     seen = set()
     while True:
@@ -72,6 +73,7 @@ def trace_chain(connectivity, index, head_chains=None):
         if kind is None:
             raise Failure(f"chain {index} breaks after {flops} flops ({len(heads)} heads): "
                           f"net {net} reaches no scan element")
+        elements.append((kind, name))
         if kind == "flop":
             flops += 1
             own += 1
@@ -85,7 +87,26 @@ def trace_chain(connectivity, index, head_chains=None):
             flops += length
             inversions += polarity
         net = after
-    return {"length": flops, "own": own, "latches": latches, "heads": heads, "polarity": inversions % 2}
+    return {"length": flops, "own": own, "latches": latches, "heads": heads, "polarity": inversions % 2,
+            "elements": elements}
+
+
+def latch_ahead_of_heads(elements):
+    """Whether every head of a chain comes straight after a lockup latch."""
+    return all(position > 0 and elements[position - 1][0] == "latch"
+               for position, (kind, _) in enumerate(elements) if kind == "head")
+
+
+def ends_on_tied_flop(connectivity, elements):
+    """Whether a chain ends on an engine scan flop whose D is tied high."""
+    if not elements or elements[-1][0] != "flop":
+        return False
+    net = connectivity.net_of(elements[-1][1], "D")
+    if net is None:
+        return False
+    if net == "const1":
+        return True
+    return any(master.startswith("TIEHI") and pin == "H" for master, _, pin in connectivity.loads.get(net, []))
 
 
 def testbench(path, top, ports, chains, cycles, seed):
@@ -174,8 +195,8 @@ def main():
                         default=build / "head/results/asap7/head/base/6_final.v")
     parser.add_argument("--out", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--simulator", choices=["verilator", "project"], default="verilator",
-                        help="Verilator with random starts, or the project's simulator in four states")
+    parser.add_argument("--simulator", choices=["verilator", "project"], default="project",
+                        help="the project's four-state simulator (default), or Verilator with random starts, whose zero-delay build shifts some chains early")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -226,11 +247,15 @@ def main():
                 print(f"scan: chain {index}: {chain['length']} flops ({chain['own']} in the engine, "
                       f"{len(heads)} heads, {chain['latches']} lockup latches)", flush=True)
                 if index < HEAD_CHAINS:
-                    order = [f"u_head_{k}" for k in range(HEADS)]
-                    check(heads == order and chain["latches"] >= HEADS,
-                          f"chain {index} passes heads 0 to 7 in order behind a lockup latch each")
+                    order = [f"u_head_{k}" for k in HEAD_ORDER]
+                    found = " ".join(head.rsplit("_", 1)[-1] for head in heads)
+                    check(heads == order and latch_ahead_of_heads(chain["elements"]),
+                          f"chain {index} passes heads {found} behind a lockup latch each "
+                          f"(expected {' '.join(str(k) for k in HEAD_ORDER)})")
                 else:
                     check(not heads, "chain 8 stays in the engine")
+                check(ends_on_tied_flop(connectivity, chain["elements"]),
+                      f"chain {index} ends on an engine scan flop with D tied high")
             ports = {name: (direction, modules[top].widths.get(name, (0, 0))[0] + 1)
                      for name, direction in modules[top].ports.items()}
             sources = [args.netlist, head_path]
