@@ -216,9 +216,26 @@ ci-layout: head-place check-floorplan-bad
 	$(PYTHON) scripts/check_floorplan.py head --def $(head_RESULTS)/3_place.def \
 		--config $(head_CONFIG) $(addprefix --lef ,$(CHECK_LEFS))
 
-signoff: head-gds head-views engine-final engine-gds
-	signoff run signoff/head.toml
-	signoff run signoff/engine.toml
+# Hand-off views of both levels, in one folder
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: head-gds head-views engine-gds
+	mkdir -p $(HANDOFF)/head $(HANDOFF)/engine
+	cp $(head_RESULTS)/6_final.gds $(head_RESULTS)/6_final.v $(head_RESULTS)/6_final.spef \
+		$(head_RESULTS)/6_final.sdc $(head_RESULTS)/mla_head.lef $(head_RESULTS)/mla_head_*.lib $(HANDOFF)/head/
+	cp $(ENGINE_ECO_RESULTS)/6_final.gds $(ENGINE_ECO_RESULTS)/6_final.v $(ENGINE_ECO_RESULTS)/6_final.spef \
+		$(ENGINE_ECO_RESULTS)/6_final.def $(HANDOFF)/engine/
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)/head $(HANDOFF)/engine
+
+# Every level from a clean checkout to GDS, then the sign-off and the
+# project's own checks, each run to its end
+signoff: handoff
+	status=0; \
+	signoff run signoff/head.toml || status=1; \
+	signoff run signoff/engine.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
 
 .PHONY: FORCE
 FORCE:
