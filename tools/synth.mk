@@ -20,7 +20,7 @@ SYNTH_KEEP_MODULES ?=
 SYNTH_RUN = FLOW_HOME=$(FLOW_HOME) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	SYNTH_SLVT_LIMIT=$(SYNTH_SLVT_LIMIT) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" $(GATESYN) tools/synth.tcl
 
-.PHONY: synth synth-head synth-engine eqcheck-head
+.PHONY: synth synth-head synth-engine eqcheck-head equivalence-head
 synth: synth-head synth-engine
 synth-head: $(BUILD)/head/synth/mla_head.v
 synth-engine: $(BUILD)/engine/synth/mla_engine.v
@@ -44,6 +44,9 @@ $(BUILD)/engine/synth/mla_engine.v: $(ENGINE_RTL) design.json tools/synth.tcl \
 		SYNTH_BLACKBOXES=mla_head SYNTH_BLOCK_LIBS="$(SYNTH_HEAD_LIB)" SYNTH_RESETS="rst_n hresetn" \
 		$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040\|^synthesis:" $(@D)/synth.log
+
+# The same check under the name that CI calls
+equivalence-head: eqcheck-head
 
 # Head netlist after global placement against its RTL
 # The placed netlist carries scan and the RVT cells of repair, so scan_en
