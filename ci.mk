@@ -26,7 +26,7 @@ ci-function:
 ci-equivalence: ci-layout
 	ODB_FILE=$(head_RESULTS)/3_place.odb VERILOG_FILE=$(head_RESULTS)/3_place.v \
 		$(OPENROAD_EXE) -exit scripts/write_netlist.tcl
-	$(MAKE) eqcheck-head
+	$(MAKE) equivalence-head
 
 # Constraints and taps of the placed head and of the synthesized engine
 ci-early: ci-layout synth-engine

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice from the requirements and the plan alone. Each
 finding below names its failing case, the fix that went into the plan and
 the test or run that covers it. Bench runs are named as in the testbench
-(``+test=NAME``). Figures in the failing cases are the reviewers'
-arithmetic, not measurements.
+(``+test=NAME``). Figures in the failing cases are arithmetic on the
+plan, not measurements.
 
 First review
 ------------
