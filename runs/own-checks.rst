@@ -424,3 +424,27 @@ Script changes
        labelled with its mode and corner
 
 ``four_state.py`` and ``vt_mix.py`` ran on the real data unchanged.
+
+Flat timing after the engine's ECO
+----------------------------------
+
+The functional mode was timed flat again on the engine's ECO netlist and
+SPEF, at SS and FF, two sessions side by side on one thread each:
+
+.. code-block:: text
+
+   python3 signoff/scripts/flat_timing.py --engine-netlist .../eco/6_final.v \
+       --engine-spef .../eco/6_final.spef --modes func --corners SS,FF --jobs 2 --threads 1
+
+.. code-block:: text
+
+   flat: pass: func SS setup WNS ps 20.1 (target >= 0)
+   flat: pass: func SS hold WNS ps 44.5 (target >= 0)
+   flat: pass: func FF setup WNS ps 299.2 (target >= 0)
+   flat: pass: func FF hold WNS ps 2.4 (target >= 0)
+   flat: FAIL: port to head clock pin ps (latest) 307.2 (target <= 270)
+   flat: pass: clock insertion ps (latest flop) 511.5 (target <= 590)
+   flat: pass: clock skew ps (every flop) 45.4 (target <= 100)
+
+The hold miss of the first run is gone. The shift and BIST modes were
+not repeated on the ECO netlist.

@@ -31,3 +31,4 @@ own-flat-bist-SS,engine and heads flat,final,"final engine and head netlists, be
 own-flat-bist-FF,engine and heads flat,final,"final engine and head netlists, before the hold ECO",861.84,299.2,0.0,-19.6,,,,,own-checks.rst,hold miss scan_in[6] to a flop's SI
 own-vt-mix,head,final,third synthesis 16 lanes,197.64,,,,,,21741,56.3,own-checks.rst,"SLVT 7.1% of the head, 1.9% of the engine, 6.8% of all levels (target 32%)"
 head-signoff-1,head,sign-off,16 lanes routed,197.64,24.7,0.0,20.2,,0,21741,56.3,head-signoff.rst,22 checks pass; record had no row; IR 0.50% fed over all M6 pins; power 98.3 mW
+own-flat-eco-func-FF,engine and heads flat,ECO,final head and ECO engine netlists,861.84,299.2,0.0,2.4,,,,,own-checks.rst,functional mode only; port to head pin 307.2 ps against 270
