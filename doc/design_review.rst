@@ -263,3 +263,13 @@ made.
      - serious
      - The write is decoded into fixed slices.
      - Mutant check, run with no mutant on.
+   * - DR-32
+     - The input port spent one cycle per latent tile on its pair command
+       before taking the tile's first beat, so a tile of 128 beats took 129
+       cycles and ``in_ready`` fell once per tile, against DR-1.
+     - minor
+     - The pair command leaves with the tile's first beat. The head
+       counts a tile's beats apart from its pair commands, so the two may
+       arrive in one cycle.
+     - ``workload``: every latent tile offered back to back is taken in
+       128 consecutive cycles.

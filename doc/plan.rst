@@ -1234,3 +1234,10 @@ The last changes before the freeze, each with its reason:
   reset run).
 * The head's assertions disabled while its reset is unknown, because they
   fired in four-state simulation before reset had acted.
+
+Changes after the freeze:
+
+* The engine's input port sends a pair command with the first beat of its
+  latent tile, where it used to send it one cycle ahead, so that a tile
+  enters in 128 cycles, not 129 (design review DR-32). Only the engine's
+  RTL changed; the head is untouched.

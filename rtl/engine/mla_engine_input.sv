@@ -153,7 +153,11 @@ module mla_engine_input (
           end else if (!walk_open) begin
             take = 1'b1;
           end else if (latent_credit != 2'd0) begin
+            // Send the pair command with the tile's first beat, so that
+            // the tile streams at one beat a cycle.
             pair_send = 1'b1;
+            take = 1'b1;
+            send = 1'b1;
           end
         end
         KIND_QUERY, KIND_QSCALE: begin
@@ -195,7 +199,7 @@ module mla_engine_input (
       latent_beat <= '0;
     end else if (pair_send) begin
       tile_active <= 1'b1;
-      latent_beat <= '0;
+      latent_beat <= 7'd1;
     end else if (send && beat_kind == KIND_LATENT) begin
       latent_beat <= latent_beat + 7'd1;
       if (latent_beat == 7'd127) begin
