@@ -189,8 +189,16 @@ $(engine_STAMPS)/eco.done: $(engine_STAMPS)/eco.in $(engine_STAMPS)/final.done
 	touch $@
 $(engine_STAMPS)/gds.done: $(engine_STAMPS)/eco.done
 
-.PHONY: engine-eco
+# The engine's abstract and timing views, from the ECO database, one
+# session a corner
+$(engine_STAMPS)/eco_views.done: $(engine_STAMPS)/eco.done flow/common/views.tcl $(ENGINE_SDC)
+	$(foreach corner,$(VIEW_CORNERS),$(ENGINE_ECO_FLOW) CORNER=$(corner) CORNERS= run \
+		RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+	touch $@
+
+.PHONY: engine-eco engine-eco-views
 engine-eco: $(engine_STAMPS)/eco.done
+engine-eco-views: $(engine_STAMPS)/eco_views.done
 
 # Floorplan and scan targets of the placed levels
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -210,6 +218,13 @@ check-floorplan-bad:
 
 pictures: head-picture engine-picture
 
+# Feed points of the head's IR run, where the engine's M7 straps cross the
+# head's M6 pins, written into the head's sign-off configuration
+.PHONY: head-sources
+head-sources: head-views engine-floorplan
+	$(PYTHON) scripts/head_sources.py --lef $(HEAD_ABSTRACT) \
+		--engine-def $(engine_RESULTS)/2_floorplan.def --out signoff/head_sources.toml
+
 # Layout's share of continuous integration, the head through placement,
 # its floorplan and scan check, and the check's bad case
 ci-layout: head-place check-floorplan-bad
@@ -219,12 +234,13 @@ ci-layout: head-place check-floorplan-bad
 # Hand-off views of both levels, in one folder
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
-handoff: head-gds head-views engine-gds
+handoff: head-gds head-views engine-gds engine-eco-views
 	mkdir -p $(HANDOFF)/head $(HANDOFF)/engine
 	cp $(head_RESULTS)/6_final.gds $(head_RESULTS)/6_final.v $(head_RESULTS)/6_final.spef \
 		$(head_RESULTS)/6_final.sdc $(head_RESULTS)/mla_head.lef $(head_RESULTS)/mla_head_*.lib $(HANDOFF)/head/
 	cp $(ENGINE_ECO_RESULTS)/6_final.gds $(ENGINE_ECO_RESULTS)/6_final.v $(ENGINE_ECO_RESULTS)/6_final.spef \
-		$(ENGINE_ECO_RESULTS)/6_final.def $(HANDOFF)/engine/
+		$(ENGINE_ECO_RESULTS)/6_final.def $(ENGINE_ECO_RESULTS)/mla_engine.lef \
+		$(ENGINE_ECO_RESULTS)/mla_engine_*.lib $(HANDOFF)/engine/
 	cp constraints/*.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)/head $(HANDOFF)/engine
 
