@@ -1,4 +1,4 @@
-include = "signoff/head.limits.toml"
+include = ["signoff/head.limits.toml", "signoff/head_sources.toml"]
 design = "designs/head.json"
 
 # Modes, each with its own constraints
@@ -56,10 +56,15 @@ stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
 
 # Power of head 0 in the virus window of the engine's workload run
+# Power window of the workload run, "virus" for sign-off or "qk" for the
+# QK^T phase (-D window=qk)
+[vars]
+window = "virus"
+
 [power]
 workload = "+test=workload +case=tests/cases/workload"
-from_ns = "virus_start_ns"
-to_ns = "virus_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 [files]
 synth = "build/head/synth/mla_head.v"
