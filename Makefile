@@ -246,10 +246,11 @@ handoff: head-gds head-views engine-gds engine-eco-views
 
 # Every level from a clean checkout to GDS, then the sign-off and the
 # project's own checks, each run to its end
+SIGNOFF_ARGS ?= -j 8 --record
 signoff: handoff
 	status=0; \
-	signoff run signoff/head.toml || status=1; \
-	signoff run signoff/engine.toml || status=1; \
+	signoff run signoff/head.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/engine.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 

@@ -1,6 +1,10 @@
 include = "signoff/engine.limits.toml"
 design = "design.json"
 
+# The merged layout holds all eight heads flat, so DRC and LVS need far
+# longer than a block
+patience = 4
+
 # Modes, each with its own constraints
 [[mode]]
 name = "func"
