@@ -245,12 +245,18 @@ handoff: head-gds head-views engine-gds engine-eco-views
 	ls -l $(HANDOFF)/head $(HANDOFF)/engine
 
 # Every level from a clean checkout to GDS, then the sign-off and the
-# project's own checks, each run to its end
-SIGNOFF_ARGS ?= -j 8 --record
+# project's own checks, each run to its end. With make -j 2 the two levels'
+# sign-off runs go side by side, each on SIGNOFF_ARGS's cores.
+SIGNOFF_ARGS ?= -j 7 --record
+.PHONY: signoff-head signoff-engine
+signoff-head: handoff
+	signoff run signoff/head.toml $(SIGNOFF_ARGS)
+signoff-engine: handoff
+	signoff run signoff/engine.toml $(SIGNOFF_ARGS)
+
 signoff: handoff
 	status=0; \
-	signoff run signoff/head.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/engine.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-head signoff-engine || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 

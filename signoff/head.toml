@@ -1,6 +1,10 @@
 include = ["signoff/head.limits.toml", "signoff/head_sources.toml"]
 design = "designs/head.json"
 
+# The gate-level workload run takes about 45 minutes beside other runs,
+# since the lanes' clock gates make thousands of clock domains
+patience = 3
+
 # Modes, each with its own constraints
 [[mode]]
 name = "func"

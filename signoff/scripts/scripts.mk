@@ -6,7 +6,7 @@ SCRIPTS = signoff/scripts
 SCRIPTS_ENV = BUILD=$(BUILD)
 
 # Extra options of each script, such as other inputs
-FLAT_TIMING_ARGS ?=
+FLAT_TIMING_ARGS ?= --jobs 3
 VT_MIX_ARGS ?=
 SCAN_SHIFT_ARGS ?=
 FOUR_STATE_ARGS ?=
