@@ -32,3 +32,8 @@ own-flat-bist-FF,engine and heads flat,final,"final engine and head netlists, be
 own-vt-mix,head,final,third synthesis 16 lanes,197.64,,,,,,21741,56.3,own-checks.rst,"SLVT 7.1% of the head, 1.9% of the engine, 6.8% of all levels (target 32%)"
 head-signoff-1,head,sign-off,16 lanes routed,197.64,24.7,0.0,20.2,,0,21741,56.3,head-signoff.rst,22 checks pass; record had no row; IR 0.50% fed over all M6 pins; power 98.3 mW
 own-flat-eco-func-FF,engine and heads flat,ECO,final head and ECO engine netlists,861.84,299.2,0.0,2.4,,,,,own-checks.rst,functional mode only; port to head pin 307.2 ps against 270
+engine-rebuild-1,engine,final (hold ECO),"RTL 30ceb13, routed head's view",861.84,105.3,0.0,17.2,,0,,,engine-clock-trunk.rst,"rebuilt from a clean build; setup at SS, hold at BC, the heads by their views; heads' clock pins 267.6-283.9 ps at SS"
+engine-clock-all-m6m7,engine,final (hold ECO),"RTL 30ceb13, routed head's view",861.84,94.0,0.0,12.5,,,,,engine-clock-trunk.rst,"every clock net on M6-M7; heads' clock pins 287.6-299.5 ps"
+engine-clock-trunk-m6m7,engine,final,"RTL 30ceb13, routed head's view",861.84,109.2,0.0,17.3,,0,,,engine-clock-trunk.rst,"the 13 nets from the port to the head pins on M6-M7; heads' clock pins 262.8-277.6 ps"
+engine-clock-trunk-m7,engine,final,"RTL 30ceb13, routed head's view",861.84,100.5,0.0,16.2,,0,,,engine-clock-trunk.rst,"the same nets on M7 alone; heads' clock pins 270.3-286.4 ps"
+engine-clock-ckinv,engine,final,"RTL 30ceb13, routed head's view",861.84,78.8,0.0,20.1,,0,,,engine-clock-trunk.rst,"clock inverters CKINVDCx16 and x20 allowed; heads' clock pins 280.4-294.4 ps"
