@@ -168,7 +168,7 @@ $(eval $(call level_rules,engine,ENGINE))
 
 # The engine waits for the head's views
 ENGINE_NEEDS ?= $(head_STAMPS)/views.done
-$(engine_STAMPS)/synth.done: $(ENGINE_NEEDS)
+$(engine_STAMPS)/synth.in $(engine_STAMPS)/synth.done: $(ENGINE_NEEDS)
 $(engine_STAMPS)/gds.done: $(head_STAMPS)/gds.done
 
 # Hold and slew ECO on the routed engine, a flow variant of its own that starts from
