@@ -69,10 +69,22 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 # Scan is stitched into the placed design
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_head_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement, through a lockup latch into each head's scan inputs; the RTL ties those to 0, and with scan_en low the head does not read them"
+
+# Structure that the design has on purpose
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) that the scan stitching puts where a chain enters a head, so that shift holds across the two levels' clock arrivals"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]",
+         "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers sit at word addresses and every access is taken as a 32-bit word (IORA-MLA interface, Ports); NONSEQ and SEQ are told from IDLE and BUSY by htrans[1]; no writable field lies above bit 7 (IORA-MLA interface, Registers)"
 
 # Crossings
 [[crossing]]
@@ -81,9 +93,20 @@ from = ["rst_n"]
 reason = "the core reset is asserted at once and released through a two-stage reset synchronizer in each domain"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.*"]
+reason = "hresetn is released on an hclk edge and timed as an AHB-Lite input against hclk, so in the fabric domain it is an ordinary synchronous reset; only its way into clk is a crossing"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["hresetn", "u_ahb.req", "u_bridge.ack"]
 reason = "the fabric reset and the request and acknowledge of the register handshake each enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_head_0.act_phase"]
+reason = "head 0's attention phase for STATUS, two bits in Gray code that change one at a time, each through a two-flop synchronizer into hclk"
 
 [[crossing]]
 scheme = "synchroniser"
