@@ -245,9 +245,9 @@ handoff: head-gds head-views engine-gds engine-eco-views
 	ls -l $(HANDOFF)/head $(HANDOFF)/engine
 
 # Every level from a clean checkout to GDS, then the sign-off and the
-# project's own checks, each run to its end. With make -j 2 the two levels'
-# sign-off runs go side by side, each on SIGNOFF_ARGS's cores.
-SIGNOFF_ARGS ?= -j 7 --record
+# project's own checks, each run to its end. The head's run goes first,
+# since the engine's power and levels checks read the head's own run.
+SIGNOFF_ARGS ?= -j 12 --record
 .PHONY: signoff-head signoff-engine
 signoff-head: handoff
 	signoff run signoff/head.toml $(SIGNOFF_ARGS)
@@ -256,7 +256,8 @@ signoff-engine: handoff
 
 signoff: handoff
 	status=0; \
-	$(MAKE) --no-print-directory -k signoff-head signoff-engine || status=1; \
+	$(MAKE) --no-print-directory signoff-head || status=1; \
+	$(MAKE) --no-print-directory signoff-engine || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
