@@ -17,7 +17,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=tests/cases/workload",
-      "+test=stalls +case=tests/cases/short",
+      "+test=stalls +case=tests/cases/workload",
       "+test=ahb",
       "+test=core_reset +case=tests/cases/short",
       "+test=fabric_reset +case=tests/cases/short",

@@ -391,6 +391,7 @@ module mla_engine_tb;
   logic [31:0] xfer_rdata [XferMax];
   logic xfer_resp [XferMax];
   int xfer_waits [XferMax];
+  real xfer_taken_ns [XferMax];
   int xfer_error_waits [XferMax];
   logic xfer_last_wait_error [XferMax];
   int xfer_count = 0;
@@ -563,6 +564,9 @@ module mla_engine_tb;
         end
       end
       data_slot = address_slot;
+      if (data_slot >= 0) begin
+        xfer_taken_ns[data_slot] = hclk_edge_ns;
+      end
       if (data_slot >= 0 && xfer_write[data_slot]) begin
         hwdata = xfer_wdata[data_slot];
       end
@@ -686,6 +690,7 @@ module mla_engine_tb;
   int stream_next = 0;
   real beat_ns [InDepth];
   logic [1:0] beat_phase [InDepth];
+  bit beat_prompt [InDepth];
 
   // the stream driver runs in one process too
   int stream_first = 0;
@@ -721,9 +726,11 @@ module mla_engine_tb;
     bit ready;
     int pause_left;
     int held;
+    bit prompt;
     index = first;
     offered = 1'b0;
     ready = 1'b0;
+    prompt = 1'b1;
     pause_left = -1;
     stream_busy = 1'b1;
     stream_next = first;
@@ -738,6 +745,7 @@ module mla_engine_tb;
         index++;
         stream_next = index;
         offered = 1'b0;
+        prompt = 1'b1;
       end
       if (stream_abort || index >= last) begin
         break;
@@ -770,8 +778,10 @@ module mla_engine_tb;
           in_data = in_mem[index][255:0];
           in_valid = 1'b1;
           offered = 1'b1;
+          beat_prompt[index] = prompt;
         end else begin
           in_valid = 1'b0;
+          prompt = 1'b0;
         end
       end
       ready = in_ready === 1'b1;
@@ -855,14 +865,28 @@ module mla_engine_tb;
   // stream the job and poll STATUS until every output beat is in
   task automatic run_job();
     int polls;
+    int seen [4];
+    real moved_ns;
     out_index = 0;
     out_mismatches = 0;
     out_expected = n_out;
     stream_start(n_load, n_load + n_stream);
     polls = 0;
+    seen = '{-1, -1, -1, -1};
+    moved_ns = $realtime;
     while (out_index < out_expected && !ahb_hung) begin
       read_status();
       polls++;
+
+      // stop a job that no longer moves
+      if (seen[0] != stream_next || seen[1] != out_index || seen[2] != int'(pairs_value) || seen[3] != int'(status_phase)) begin
+        seen = '{stream_next, out_index, int'(pairs_value), int'(status_phase)};
+        moved_ns = $realtime;
+      end else if ($realtime - moved_ns > 100000.0) begin
+        fail($sformatf("no beat, pair or phase change for 100 us: %0d of %0d job beats in, %0d of %0d output beats out, %0d pairs",
+                       stream_next - n_load, n_stream, out_index, out_expected, pairs_value));
+        finish_run();
+      end
       if ((hold_waiting[0] && !hold_release[0]) || (hold_waiting[1] && !hold_release[1])) begin
         read_pairs();
         for (int h = 0; h < 2; h++) begin
@@ -1031,6 +1055,82 @@ module mla_engine_tb;
     end
   endtask
 
+  // latent tile rate
+  function automatic int pace_of(input logic [2:0] kind);
+    case (kind)
+      KindWeight: return 2;
+      KindQuery, KindWscale: return 4;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int cycle_of(input int beat);
+    return $rtoi((beat_ns[beat] - beat_ns[n_load]) / period_ns + 0.5);
+  endfunction
+
+  // A tile offered back to back must take one beat a cycle. The skid buffer
+  // of the input port can take its first beat while the two beats ahead of
+  // it are still paced, so their extra cycles may fall inside the tile, if
+  // they entered in the eight cycles before it.
+  task automatic check_latent_rate();
+    int tile_count;
+    int offered_count;
+    int checked_count;
+    int allowed;
+    int span;
+    int first_idle;
+    tile_count = 0;
+    offered_count = 0;
+    checked_count = 0;
+    for (int i = n_load; i + LatentBeats <= n_load + n_stream; i++) begin
+      bit back_to_back;
+      if (in_mem[i][270:268] != KindLatent || in_mem[i][264:256] != 9'd0) begin
+        continue;
+      end
+      tile_count++;
+      back_to_back = 1'b1;
+      for (int b = 0; b < LatentBeats; b++) begin
+        if (beat_ns[i + b] < 0.0 || (b > 0 && !beat_prompt[i + b])) begin
+          back_to_back = 1'b0;
+        end
+      end
+      if (!back_to_back) begin
+        continue;
+      end
+      offered_count++;
+
+      // count the pacing owed to the beats ahead
+      allowed = 0;
+      for (int j = i - 1; j >= i - 2 && j >= n_load; j--) begin
+        if (cycle_of(i) - cycle_of(j) <= 8) begin
+          allowed += pace_of(in_mem[j][270:268]) - 1;
+        end
+      end
+
+      // find the first beat that in_ready held back
+      span = cycle_of(i + LatentBeats - 1) - cycle_of(i) + 1;
+      first_idle = -1;
+      for (int b = 1; b < LatentBeats && first_idle < 0; b++) begin
+        if (cycle_of(i + b) != cycle_of(i + b - 1) + 1) begin
+          first_idle = b;
+        end
+      end
+      $display("  latent rate, tile %0d: 128 beats in %0d cycles from %0.3f ns, %0d cycles owed to the beats ahead",
+               tile_count - 1, span, beat_ns[i], allowed);
+      if (span > LatentBeats + allowed) begin
+        fail($sformatf("latent tile %0d offered back to back took %0d cycles, not %0d (in_ready low before beat %0d)",
+                       tile_count - 1, span, LatentBeats + allowed, first_idle));
+      end else begin
+        checked_count++;
+      end
+    end
+    progress($sformatf("latent rate: %0d of %0d tiles offered back to back, %0d of them taken at one beat a cycle",
+                       offered_count, tile_count, checked_count));
+    if (offered_count == 0) begin
+      fail("latent rate: no tile was offered back to back");
+    end
+  endtask
+
   // one complete job from reset
   task automatic plain_job();
     load_case();
@@ -1079,6 +1179,7 @@ module mla_engine_tb;
     run_job();
     finish_job(tiles);
     report_workload();
+    check_latent_rate();
   endtask
 
   // test: stalls
@@ -1089,8 +1190,12 @@ module mla_engine_tb;
     start_job(tiles);
     gap_percent = 30;
     out_mode = 2;
+
+    // Stall the first drain in head 1 for two pair times at 16 lanes. Head 0,
+    // the only head drained, then expands two more tiles while the other
+    // heads hold their schedules, so it runs two tiles ahead of them.
     stall_at_beat = 200;
-    stall_cycles = 20000;
+    stall_cycles = 70000;
     run_job();
     finish_job(tiles);
   endtask
@@ -1141,6 +1246,42 @@ module mla_engine_tb;
       end
       expect_read(AddrPairs, 32'h0, "PAIRS of a new job");
     end
+  endtask
+
+  // CYCLES against the time since START. A write of START and a read of
+  // CYCLES cross into the core alike, so a read whose address phase comes
+  // k clk cycles after that of START returns at most k + 1, one cycle being
+  // the synchronizers' uncertainty. Reads at every phase of the two clocks
+  // also bound the count from below.
+  real start_taken_ns = 0.0;
+
+  task automatic check_cycles_count();
+    logic [31:0] cycles;
+    logic response;
+    int elapsed;
+    int lowest;
+    int highest;
+    lowest = 1000;
+    highest = -1000;
+    for (int i = 0; i < 16; i++) begin
+      repeat (i % 5) @(posedge hclk);
+      ahb_read(AddrCycles, cycles, response);
+      elapsed = $rtoi($floor((xfer_taken_ns[0] - start_taken_ns) / period_ns));
+      if (response !== 1'b0) begin
+        fail("CYCLES read got ERROR");
+      end else begin
+        if (int'(cycles) - elapsed < lowest) begin
+          lowest = int'(cycles) - elapsed;
+        end
+        if (int'(cycles) - elapsed > highest) begin
+          highest = int'(cycles) - elapsed;
+        end
+        if (int'(cycles) > elapsed + 1 || int'(cycles) < elapsed - 12) begin
+          fail($sformatf("CYCLES read %0d clk cycles after START gave %0d", elapsed, cycles));
+        end
+      end
+    end
+    progress($sformatf("CYCLES less the clk cycles since START: %0d to %0d over 16 reads", lowest, highest));
   endtask
 
   // test: ahb
@@ -1248,6 +1389,8 @@ module mla_engine_tb;
     progress("START while busy");
     expect_write(AddrConfig, 32'h1, "CONFIG");
     expect_write(AddrStart, 32'h1, "START");
+    start_taken_ns = xfer_taken_ns[0];
+    check_cycles_count();
     wait_status(StatusBusy, 1'b1, 20, "job start");
     repeat (20) @(posedge hclk);
     ahb_read(AddrCycles, cycles_before, response);
@@ -1631,7 +1774,8 @@ module mla_engine_tb;
     end
     case (test_name)
       "workload": limit_us = 600.0;
-      "stalls", "late_query", "core_reset": limit_us = 500.0;
+      "stalls": limit_us = 800.0;
+      "late_query", "core_reset": limit_us = 500.0;
       "fabric_reset", "sparse": limit_us = 300.0;
       "one_tile": limit_us = 150.0;
       "bist", "bist_fault", "bist_fault_all": limit_us = 400.0;
