@@ -271,5 +271,17 @@ made.
      - The pair command leaves with the tile's first beat. The head
        counts a tile's beats apart from its pair commands, so the two may
        arrive in one cycle.
-     - ``workload``: every latent tile offered back to back is taken in
-       128 consecutive cycles.
+     - ``workload``: every latent tile offered back to back is taken at
+       one beat a cycle once the pacing of the query beats ahead of it has
+       ended.
+   * - DR-33
+     - From a random or all-ones start, a head runs for a few cycles before
+       the engine's registered reset reaches it, and its assertions,
+       gated only by ``rst_n``, fired on that state in every gate-level
+       run.
+     - minor
+     - Each checking module keeps a flag, zero at power-up in simulation,
+       that is set once ``rst_n`` has been seen low; the handoff check
+       waits seven cycles more, since it looks six cycles back. The flags
+       drive no logic.
+     - Sign-off gate-level simulation of both levels.

@@ -1241,3 +1241,8 @@ Changes after the freeze:
   latent tile, where it used to send it one cycle ahead, so that a tile
   enters in 128 cycles, not 129 (design review DR-32). Only the engine's
   RTL changed; the head is untouched.
+* The head's assertions start seven cycles after the head has seen its
+  reset, because gate-level simulation from random and all-ones start
+  states fired them in the cycles before reset reached the head (design
+  review DR-33). The flags that gate them drive no logic, so the
+  synthesized head is the same netlist as before.

@@ -79,9 +79,19 @@ module mla_beat_input (
     beat_data <= bc_data;
   end
 
+  // Start the checks once reset has been seen. Before that the state is
+  // whatever power-up left, and only the simulator reads this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the beat spacing that the engine keeps
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(hold && bc_valid && ((bc_kind == KindLatent) || (bc_head == head_id))));
     end
   end

@@ -578,18 +578,30 @@ module mla_head #(
     scan_out <= scan_in;
   end
 
+  // Start the checks seven cycles after reset has been seen, so that the
+  // handoff check looks back at no state from before reset. Power-up
+  // leaves any state, and only the simulator reads these flags.
+  logic [6:0] reset_history = 7'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[5:0], reset_history[0] | !rst_n};
+  end
+
+  assign reset_seen = reset_history[6];
+
   // Check that the first attention read follows the last K/V write of a tile within 6 cycles
   logic attention_read;
 
   assign attention_read = |kv_rd_en;
 
-  handoff_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  handoff_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $past(wr_last, 6) |-> (attention_read || $past(attention_read, 1) || $past(attention_read, 2)
                            || $past(attention_read, 3) || $past(attention_read, 4)
                            || $past(attention_read, 5)));
 
   // Check that writes and reads of one K/V memory never meet
-  port_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  port_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (wr_en & kv_rd_en) == 2'b00);
 
 endmodule

@@ -337,9 +337,19 @@ module mla_head_acc (
   assign acc_wdata = {write_data, write_data};
   assign acc_idle = !lead_valid && !partner_valid && !sum_valid && !(|lane_valid) && !(|acc_en);
 
+  // Start the checks once reset has been seen. Before that the state is
+  // whatever power-up left, and only the simulator reads this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that PV items come in word pairs
   always_ff @(posedge clk) begin
-    if (rst_n && take && !lead_free) begin
+    if (rst_n && reset_seen && take && !lead_free) begin
       assert (pv_row == lead_row && pv_dim[5:1] == lead_dim[5:1] && pv_dim[0] != lead_dim[0] &&
               pv_first == lead_first && pv_shift == lead_shift && pv_vexp == lead_vexp)
         else $error("PV item does not complete the word of the previous one");

@@ -539,9 +539,19 @@ module mla_head_mem (
     end
   end
 
+  // Start the checks once reset has been seen. Before that the state is
+  // whatever power-up left, and only the simulator reads this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that no write meets a read
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(weight_write && w_rd_en && (w_rd_group == beat_addr[8:7])));
       assert (!(wscale_write && s_rd_en));
       assert (!(query_write && q_rd_en));

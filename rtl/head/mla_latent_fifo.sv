@@ -85,9 +85,19 @@ module mla_latent_fifo #(
     end
   end
 
+  // Start the checks once reset has been seen. Before that the state is
+  // whatever power-up left, and only the simulator reads this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check read spacing and buffer room
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_busy && (push_valid || !empty) && read_gap < 5'd15));
       assert (!(push && !pop && count == Full));
     end
