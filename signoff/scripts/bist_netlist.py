@@ -19,7 +19,7 @@ RUNS = ["bist", "bist_fault", "bist_fault_all"]
 def main():
     build = pathlib.Path(os.environ.get("BUILD", ROOT / "build"))
     parser = argparse.ArgumentParser(description="Run the bench's BIST runs on the engine and head netlists")
-    parser.add_argument("--netlist", type=pathlib.Path, default=build / "engine/results/asap7/engine/base/6_final.v")
+    parser.add_argument("--netlist", type=pathlib.Path, default=build / "engine/results/asap7/engine/eco/6_final.v")
     parser.add_argument("--head-netlist", type=pathlib.Path,
                         default=build / "head/results/asap7/head/base/6_final.v")
     parser.add_argument("--out", type=pathlib.Path, default=build / "scripts/bist_netlist")

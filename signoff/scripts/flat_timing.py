@@ -140,7 +140,7 @@ def clock_checks(verdict, heads, figures):
 
 def main():
     build = pathlib.Path(os.environ.get("BUILD", ROOT / "build"))
-    engine_results = build / "engine/results/asap7/engine/base"
+    engine_results = build / "engine/results/asap7/engine/eco"
     head_results = build / "head/results/asap7/head/base"
     parser = argparse.ArgumentParser(description="Flat timing of the engine with every head")
     parser.add_argument("--engine-netlist", type=pathlib.Path, default=engine_results / "6_final.v")

@@ -131,7 +131,7 @@ def main():
     parser = argparse.ArgumentParser(description="Reset the engine from X and look for unknown control outputs")
     parser.add_argument("--source", choices=["auto", "netlist", "rtl"], default="auto",
                         help="auto takes the final netlists once both exist, else the RTL")
-    parser.add_argument("--netlist", type=pathlib.Path, default=build / "engine/results/asap7/engine/base/6_final.v")
+    parser.add_argument("--netlist", type=pathlib.Path, default=build / "engine/results/asap7/engine/eco/6_final.v")
     parser.add_argument("--head-netlist", type=pathlib.Path,
                         default=build / "head/results/asap7/head/base/6_final.v")
     parser.add_argument("--rtl", type=pathlib.Path, nargs="*", help="RTL files in place of design.json's")

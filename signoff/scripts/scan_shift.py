@@ -201,7 +201,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     if args.netlist is None:
-        args.netlist = build / f"{args.level}/results/asap7/{args.level}/base/6_final.v"
+        variant = "eco" if args.level == "engine" else "base"
+        args.netlist = build / f"{args.level}/results/asap7/{args.level}/{variant}/6_final.v"
     out = args.out or build / f"scripts/scan_shift/{args.level}"
     top = f"mla_{args.level}"
     chains = HEAD_CHAINS if args.level == "head" else ENGINE_CHAINS

@@ -151,7 +151,7 @@ def main():
     parser.add_argument("--head", type=pathlib.Path, default=build / "head/results/asap7/head/base/6_final.def",
                         help="netlist (.v) or DEF of the head")
     parser.add_argument("--engine", type=pathlib.Path,
-                        default=build / "engine/results/asap7/engine/base/6_final.def",
+                        default=build / "engine/results/asap7/engine/eco/6_final.def",
                         help="netlist (.v) or DEF of the engine")
     parser.add_argument("--head-def", type=pathlib.Path, help="DEF for the head's utilization (default: --head)")
     parser.add_argument("--config", type=pathlib.Path, default=ROOT / "flow/head/config.mk")
