@@ -37,3 +37,7 @@ engine-clock-all-m6m7,engine,final (hold ECO),"RTL 30ceb13, routed head's view",
 engine-clock-trunk-m6m7,engine,final,"RTL 30ceb13, routed head's view",861.84,109.2,0.0,17.3,,0,,,engine-clock-trunk.rst,"the 13 nets from the port to the head pins on M6-M7; heads' clock pins 262.8-277.6 ps"
 engine-clock-trunk-m7,engine,final,"RTL 30ceb13, routed head's view",861.84,100.5,0.0,16.2,,0,,,engine-clock-trunk.rst,"the same nets on M7 alone; heads' clock pins 270.3-286.4 ps"
 engine-clock-ckinv,engine,final,"RTL 30ceb13, routed head's view",861.84,78.8,0.0,20.1,,0,,,engine-clock-trunk.rst,"clock inverters CKINVDCx16 and x20 allowed; heads' clock pins 280.4-294.4 ps"
+head-signoff-2,head,sign-off (whole run),"16 lanes routed, commit dd388c9",197.64,24.7,0.0,20.2,,0,21741,56.3,signoff-whole.rst,"26 of 28 checks pass; gatesim (24 of 24 items) and record fail only on pending rows no longer needed; power 98.2 mW, IR 0.53% at the M7 crossings"
+engine-signoff-2,engine,sign-off (whole run),"ECO layout, commit bf872ef",861.84,107.4,0.0,16.1,,,,,signoff-whole.rst,"every check that ended passes (gatesim and lvs fail only on old pending rows); DRC not ended; IR rerun with the heads' own power 2.93%/2.97% with each head on one node"
+own-flat-base-SS,engine and heads flat,final,"final head and engine netlists before the hold ECO",861.84,20.1,0.0,34.1,,,,,signoff-whole.rst,"every mode; insertion 493.7 ps, skew 47.1 ps; port to head pins 277.3-293.4 ps"
+own-flat-base-FF,engine and heads flat,final,"final head and engine netlists before the hold ECO",861.84,294.7,0.0,17.3,,,,,signoff-whole.rst,every mode

@@ -2,6 +2,20 @@ name,figure,value
 engine,cell_area_um2,4340.1
 engine,core_area_um2,375567
 engine,die_area_um2,376969
+head,bench_pair_cycles,35866
+head,bench_qk_end_ns,85808.6
+head,bench_qk_start_ns,85667.5
+head,bench_virus_end_ns,163509
+head,bench_virus_start_ns,163368
 head,cell_area_um2,9621.95
 head,core_area_um2,38635.8
 head,die_area_um2,39061.6
+head,excepted_endpoints,0
+head,exceptions,3
+head,hold_slack_ns,0.020194
+head,period_ns,1.111
+head,power_mw,98.1837
+head,setup_slack_ns,0.024685
+head,synth_cells,45443
+head,timed_endpoints,90579
+head,wire_length_um,468088
