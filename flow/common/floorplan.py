@@ -19,8 +19,8 @@ HEAD_M6 = {"width": 0.288, "pitch": 5.4, "offset": 1.35}
 
 # Engine grid above the heads, in um from each head's origin
 ENGINE_M7 = {"width": 0.544, "pitch": 5.4, "offset": 2.43}
-ENGINE_M8 = {"width": 1.6, "pitch": 10.8, "offset": 2.7}
-ENGINE_M9 = {"width": 1.6, "pitch": 10.0, "offset": 1.6}
+ENGINE_M8 = {"width": 1.68, "pitch": 5.4, "offset": 2.7}
+ENGINE_M9 = {"width": 3.8, "pitch": 10.0, "offset": 2.5}
 BUMP_PITCH = 50.0
 BUMP_PAD = 20.0
 
@@ -288,8 +288,9 @@ def engine(args):
     sources = {"VDD": [], "VSS": []}
     straps = [(x, net) for x, net in strap_centres(core[0], core[2], core[0], ENGINE_M9)
               if core[0] <= x <= core[2]]
-    columns = int((die[2] - die[0]) // BUMP_PITCH)
-    rows = int((die[3] - die[1]) // BUMP_PITCH)
+    # As many bumps as fit with every pad inside the die
+    columns = int((die[2] - die[0] - BUMP_PAD) // BUMP_PITCH) + 1
+    rows = int((die[3] - die[1] - BUMP_PAD) // BUMP_PITCH) + 1
     x0 = die[0] + ((die[2] - die[0]) - (columns - 1) * BUMP_PITCH) / 2
     y0 = die[1] + ((die[3] - die[1]) - (rows - 1) * BUMP_PITCH) / 2
     for i in range(columns):
