@@ -90,3 +90,23 @@ def test_bist_netlist_never_done(tmp_path):
     assert "bist: FAIL: bist (" in output
     assert "bist: FAIL: bist_fault (" in output
     assert "watchdog: test bist still running" in output
+
+
+def run_grid_drop(head_mw):
+    case = ROOT / "tests/cases/scripts/grid_drop"
+    return subprocess.run([sys.executable, str(ROOT / "signoff/scripts/grid_drop.py"), "--def", str(case / "tiny.def"),
+                           "--config", str(case / "sources.toml"), "--head-mw", str(head_mw), "--engine-mw", str(head_mw),
+                           "--heads", "u_head_0", "--head-size", "20", "--nets", "VDD"],
+                          capture_output=True, text=True)
+
+
+def test_grid_drop_within_limit():
+    result = run_grid_drop(1.0)
+    assert result.returncode == 0, result.stdout
+    assert "5.38 mV" in result.stdout
+
+
+def test_grid_drop_weak_grid():
+    result = run_grid_drop(20.0)
+    assert result.returncode == 1
+    assert "FAIL: worst drop" in result.stdout

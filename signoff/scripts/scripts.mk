@@ -12,7 +12,7 @@ SCAN_SHIFT_ARGS ?=
 FOUR_STATE_ARGS ?=
 BIST_NETLIST_ARGS ?=
 
-.PHONY: flat-timing vt-mix scan-shift four-state bist-netlist signoff-scripts test-scripts
+.PHONY: flat-timing vt-mix scan-shift four-state bist-netlist grid-drop signoff-scripts test-scripts
 
 # Flat timing of both levels, every mode at SS and FF
 flat-timing:
@@ -35,10 +35,19 @@ four-state:
 bist-netlist:
 	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/bist_netlist.py $(BIST_NETLIST_ARGS)
 
+# Drop of the engine's grid, with each head's current on its feed vias
+# and the engine's power from its own sign-off run
+GRID_DROP_ARGS ?=
+ENGINE_POWER_REPORT ?= $(BUILD)/signoff/engine/report.json
+grid-drop:
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/grid_drop.py --engine-mw \
+		$$($(PYTHON) -c "import json,sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(ENGINE_POWER_REPORT)) \
+		$(GRID_DROP_ARGS)
+
 # Every script, each run to its end
 signoff-scripts:
 	status=0; \
-	for target in flat-timing vt-mix scan-shift four-state bist-netlist; do \
+	for target in flat-timing vt-mix scan-shift four-state bist-netlist grid-drop; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
