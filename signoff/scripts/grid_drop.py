@@ -144,7 +144,14 @@ def main():
         x, y = int(place.group(1)) / units, int(place.group(2)) / units
         outlines[name] = (x, y, x + args.head_size, y + args.head_size)
 
-    sources = tomllib.loads(args.config.read_text())["power"]["sources"]
+    # Feed points from the configuration or the files it includes
+    config = tomllib.loads(args.config.read_text())
+    included = config.get("include", [])
+    sources = config.get("power", {}).get("sources", {})
+    for name in [included] if isinstance(included, str) else included:
+        sources.update(tomllib.loads((ROOT / name).read_text()).get("power", {}).get("sources", {}))
+    if not sources:
+        sys.exit(f"grid drop: FAIL: no power sources in {args.config} or its includes")
     worst_pct = 0.0
     for net in args.nets:
         straps, placed = read_def(args.def_path, net)
