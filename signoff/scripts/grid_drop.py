@@ -2,6 +2,7 @@
 # Engine grid drop with each head's current spread over its feed vias
 
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -109,10 +110,11 @@ class Grid:
 
 def main():
     parser = argparse.ArgumentParser(description="static drop of the engine's grid with the heads' current on their feed vias")
+    build = pathlib.Path(os.environ.get("BUILD", ROOT / "build"))
     parser.add_argument("--def", dest="def_path", type=pathlib.Path,
-                        default=ROOT / "build/engine/results/asap7/engine/eco/6_final.def")
+                        default=build / "engine/results/asap7/engine/eco/6_final.def")
     parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff/engine.toml")
-    parser.add_argument("--head-report", type=pathlib.Path, default=ROOT / "build/signoff/head/report.json")
+    parser.add_argument("--head-report", type=pathlib.Path, default=build / "signoff/head/report.json")
     parser.add_argument("--head-mw", type=float, help="power of one head, in place of its run's figure")
     parser.add_argument("--engine-mw", type=float, required=True, help="the engine's whole power, heads included")
     parser.add_argument("--heads", nargs="*", default=[f"u_head_{k}" for k in range(8)])
