@@ -129,6 +129,12 @@ workload = "+test=workload +case=tests/cases/workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
+# Each head at the power of its own sign-off run on the same window
+# (record Whole sign-off runs). Without it the check takes the head's run
+# only while that run's files are unchanged, and else the heads' Liberty
+# power alone, which left 785 mW out.
+macro_mw.mla_head = 98.18
+
 
 [files]
 synth = "build/engine/synth/mla_engine.v"
