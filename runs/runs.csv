@@ -41,3 +41,6 @@ head-signoff-2,head,sign-off (whole run),"16 lanes routed, commit dd388c9",197.6
 engine-signoff-2,engine,sign-off (whole run),"ECO layout, commit bf872ef",861.84,107.4,0.0,16.1,,,,,signoff-whole.rst,"every check that ended passes (gatesim and lvs fail only on old pending rows); DRC not ended; IR rerun with the heads' own power 2.93%/2.97% with each head on one node"
 own-flat-base-SS,engine and heads flat,final,"final head and engine netlists before the hold ECO",861.84,20.1,0.0,34.1,,,,,signoff-whole.rst,"every mode; insertion 493.7 ps, skew 47.1 ps; port to head pins 277.3-293.4 ps"
 own-flat-base-FF,engine and heads flat,final,"final head and engine netlists before the hold ECO",861.84,294.7,0.0,17.3,,,,,signoff-whole.rst,every mode
+engine-grid-1,engine,sign-off (--only) after the grid change,"commit b3bd0b8, engine rebuilt",861.84,3.9,0.0,20.3,,,,,engine-grid.rst,"9 by 17 bumps, M9 3.8 um, M8 1.68 um at 5.4 um; power 797.9 mW with heads at 98.18 mW; IR 1.23% (sign-off), 1.09% (own grid check); gatesim 24 of 24"
+own-flat-final-SS,engine and heads flat,final,"rebuilt engine (b3bd0b8) and final head",861.84,7.0,0.0,38.7,,,,,engine-grid.rst,"every mode; insertion 491.2 ps, skew 50.4 ps; port to head pins 271.3-290.7 ps"
+own-flat-final-FF,engine and heads flat,final,"rebuilt engine (b3bd0b8) and final head",861.84,252.3,0.0,20.8,,,,,engine-grid.rst,every mode
