@@ -1123,12 +1123,12 @@ Power grid
      - at the same offsets from every head's origin, across its M6 pins
    * - M8
      - engine
-     - 1.6
-     - 10.8
+     - 1.68
+     - 5.4
      - mesh
    * - M9
      - engine
-     - 1.6
+     - 3.8
      - 10.0
      - mesh under the bumps
 
@@ -1167,9 +1167,19 @@ figures are estimates until the head's IR run.
      - 5.8
 
 Bumps are on a 50 pitch over the engine, VDD and VSS alternating as on a
-checkerboard. A 20 pad is modelled as two source points on each M9 strap of
-its net under it, and the floorplan writes them for the sign-off
-configuration (``sources.toml`` beside the generated floorplan).
+checkerboard, as many as fit with every 20 pad inside the die (9 rows by 17
+columns). A pad is modelled as two source points on each M9 strap of its
+net under it; the floorplan writes them, and ``make engine-sources`` copies
+them into the sign-off configuration.
+
+The engine's share of the drop is 1.4%, from the bumps to the feed vias
+on every head's M6 pins. Each head draws about 98 mW (156 mA at 0.63 V),
+about 2.5 W/mm2, and at that density the drop builds up in M8 and M9
+between the bumps. M9 at 3.8 wide and M8 at 1.68 on half the first pitch
+keep VDD and VSS 1.2 and 1.02 apart, above the 1.0 that metal over 1.0
+wide needs, and M8 stays under its 2.0 maximum width. The first grid
+(1.6 wide on both, eight bump rows) read 3.9% in the project's grid check
+(record *Engine power grid*).
 
 Scan chains
 ~~~~~~~~~~~
