@@ -89,5 +89,30 @@ its lockup latch, which closes on the falling edge; hold is +20.3 ps at
 FF. Flat timing over both levels gives +7.0 ps of setup at SS and +20.8 ps
 of hold at FF in every mode, 491.2 ps of insertion and 50.4 ps of skew.
 
+IR maps
+-------
+
+Drawn by ``make ir-maps`` (``scripts/ir_map.py``), each pixel the worst
+node in it, blue for no drop and red at the level's share (6.3 mV for the
+head, 8.82 mV for the engine). The head's maps are from its sign-off run
+(every cell pin, fed at the M7 crossings); the engine's are from the grid
+check's nodes on M7 to M9 and the heads' feed vias, since the sign-off's
+voltage report holds only cell pins and one node a head.
+
+.. list-table::
+
+   * - .. image:: ir_head_VDD.png
+          :width: 200
+     - .. image:: ir_head_VSS.png
+          :width: 200
+   * - head VDD, worst 3.13 mV
+     - head VSS, worst 3.37 mV
+   * - .. image:: ir_engine_VDD.png
+          :width: 290
+     - .. image:: ir_engine_VSS.png
+          :width: 290
+   * - engine VDD, worst 6.51 mV
+     - engine VSS, worst 6.88 mV
+
 Not run on the new grid: DRC (wide M8 and M9 straps and their via arrays
 are new shapes for the deck).

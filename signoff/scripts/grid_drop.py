@@ -122,6 +122,7 @@ def main():
     parser.add_argument("--volts", type=float, default=0.63)
     parser.add_argument("--limit-pct", type=float, default=1.4)
     parser.add_argument("--nets", nargs="*", default=["VDD", "VSS"])
+    parser.add_argument("--nodes-out", type=pathlib.Path, help="folder for each net's node drops, as NET.drop.csv")
     args = parser.parse_args()
 
     # Power of a head and of the engine's own cells
@@ -221,6 +222,19 @@ def main():
         drop[free] = spsolve(matrix[free][:, free].tocsc(), current[free])
         if not numpy.all(numpy.isfinite(drop)):
             sys.exit(f"grid drop: FAIL: {net} has loads with no path to a source")
+
+        # Node drops for a map, in volts
+        if args.nodes_out:
+            args.nodes_out.mkdir(parents=True, exist_ok=True)
+            with (args.nodes_out / f"{net}.drop.csv").open("w") as handle:
+                handle.write("Layer,X location,Y location,Voltage\n")
+                for key, number in grid.index.items():
+                    layer, position = (key[2][0], key[2]) if key[0] == "pin" else (key[0], key)
+                    _, strap, along = position
+                    x0, y0, x1, y1, _ = straps[layer][strap]
+                    x, y = (x0, along) if x0 == x1 else (along, y0)
+                    handle.write(f"{'pin' if key[0] == 'pin' else layer},{x:.3f},{y:.3f},{drop[number]:.6f}\n")
+            progress(f"{net}: node drops in {args.nodes_out / f'{net}.drop.csv'}")
 
         # Worst drop on each layer
         for layer in LAYERS + ["pin"]:

@@ -44,6 +44,22 @@ grid-drop:
 		$$($(PYTHON) -c "import json,sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(ENGINE_POWER_REPORT)) \
 		$(GRID_DROP_ARGS)
 
+# IR maps of both levels into runs/: the head's from its sign-off run, the
+# engine's from the grid check's node drops, red at each level's share
+HEAD_IR_DIR ?= $(BUILD)/signoff/head/ir
+.PHONY: ir-maps
+ir-maps:
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/grid_drop.py --engine-mw \
+		$$($(PYTHON) -c "import json,sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(ENGINE_POWER_REPORT)) \
+		$(GRID_DROP_ARGS) --nodes-out $(BUILD)/scripts/grid_drop
+	for net in VDD VSS; do \
+		supply=$$( [ $$net = VDD ] && echo 0.63 || echo 0 ); \
+		$(PYTHON) scripts/ir_map.py $(HEAD_IR_DIR)/$$net.voltage.csv --supply $$supply --width 197.64 --height 197.64 \
+			--scale-mv 6.3 --pixels 300 --out runs/ir_head_$$net.png || exit 1; \
+		$(PYTHON) scripts/ir_map.py $(BUILD)/scripts/grid_drop/$$net.drop.csv --supply 0 --width 861.84 --height 437.4 \
+			--scale-mv 8.82 --pixels 290 --out runs/ir_engine_$$net.png || exit 1; \
+	done
+
 # Every script, each run to its end
 signoff-scripts:
 	status=0; \
