@@ -285,3 +285,14 @@ made.
        waits seven cycles more, since it looks six cycles back. The flags
        drive no logic.
      - Sign-off gate-level simulation of both levels.
+   * - DR-34
+     - With every head at its measured 98 mW (2.5 W/mm2), eight rows of
+       bumps leave 44 um strips at the north and south edges, and M8 and
+       M9 of 1.6 um spread a bump's current at about 2.5 ohms a square;
+       the engine's drop to the heads' feed vias reads 2.9% to 3.9%
+       against its 1.4% share.
+     - serious
+     - Bumps as many as fit with every pad inside the die (9 by 17), M9
+       at 3.8 um and M8 at 1.68 um on a 5.4 um pitch of a net.
+     - Sign-off IR of the engine with the heads at their own run's power,
+       and the project's grid check (``make grid-drop``).
