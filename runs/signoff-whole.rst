@@ -48,8 +48,9 @@ the activity for power.
 Both failures are pending rows that the run no longer needed: every
 gate-level run passed on both netlists from three random starts and all
 ones, and the run wrote its 17 figures to ``runs/signoff.csv``. The rows
-are gone, and a second whole run at bf872ef, with nothing pending for the
-head, had not ended when this record was written.
+are gone. A second whole run at bf872ef, with nothing pending for the
+head, lost one of its routing tiles to the machine's memory limit (the
+kernel stopped it while other runs were going) and was stopped.
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +118,12 @@ by those commits) gave:
 
 The run read the pending list of its start, so gatesim and LVS, which
 both passed, failed on their old rows; those rows are gone. Setup slack is
-+107.4 ps at SS and hold slack +16.1 ps at FF, in every mode. The DRC had
-checked 152 of its 766 windows when this record was written, and
-the run had not ended.
++107.4 ps at SS and hold slack +16.1 ps at FF, in every mode. After 152
+of the DRC's 766 windows the kernel stopped the run when the machine ran
+out of memory, beside three flat timing sessions of 7 GB each; no report
+was written. The layout was then rebuilt with a stronger grid (record
+*Engine power grid*), and the checks that the layout decides were run
+again there.
 
 Its power and IR checks ran before the head's run had ended, so they
 counted the heads with their Liberty power only (0.48% and 0.59% of
@@ -147,8 +151,8 @@ Project scripts
 ---------------
 
 ``make signoff-scripts`` ran on the same layout (flat timing on the
-engine's netlist before its ECO; a second run on the ECO netlist, commit
-cf50629, had not ended when this was written):
+engine's netlist before its ECO; the figures on the final layout are in
+the record *Engine power grid*):
 
 .. list-table::
    :header-rows: 1
