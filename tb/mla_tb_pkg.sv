@@ -42,8 +42,8 @@ package mla_tb_pkg;
   localparam int QueryBeats = 33;
   localparam int OutputBeats = 128;
   localparam int LoadBeats = Heads * (512 + 32);
-  localparam int InDepth = 8192;
-  localparam int OutDepth = 4096;
+  localparam int InDepth = 16384;
+  localparam int OutDepth = 8192;
 
   // faults of the memory models with +mbist_fault: memory 4 of every head,
   // memory 11 of head 2 and memory 3 of head 7
