@@ -110,3 +110,40 @@ def test_grid_drop_weak_grid():
     result = run_grid_drop(20.0)
     assert result.returncode == 1
     assert "FAIL: worst drop" in result.stdout
+
+
+# DRC markers on the memories' supply pins inside the heads
+def run_macro_pins(violations):
+    case = CASES / "drc_macro_pins"
+    return run("drc_macro_pins.py", "--violations", case / violations, "--engine-def", case / "engine.def",
+               "--head-def", case / "head.def", "--lef", case / "ram.lef")
+
+
+def test_macro_pins_on_supply_pins():
+    code, output = run_macro_pins("good.txt")
+    assert code == 0
+    assert "PASS: all 2 markers" in output
+
+
+def test_macro_pins_marker_elsewhere():
+    code, output = run_macro_pins("bad.txt")
+    assert code == 1
+    assert "FAIL: 1 of 3 markers lie outside" in output
+
+
+def test_macro_pins_signal_pin_is_no_supply():
+    code, output = run_macro_pins("signal_pin.txt")
+    assert code == 1
+    assert "FAIL: 1 of 1 markers lie outside" in output
+
+
+def test_macro_pins_unreadable_line():
+    code, output = run_macro_pins("unreadable.txt")
+    assert code == 1
+    assert "cannot read" in output
+
+
+def test_macro_pins_missing_list(tmp_path):
+    code, output = run_macro_pins(tmp_path / "none.txt")
+    assert code == 1
+    assert "no file" in output

@@ -12,7 +12,7 @@ SCAN_SHIFT_ARGS ?=
 FOUR_STATE_ARGS ?=
 BIST_NETLIST_ARGS ?=
 
-.PHONY: flat-timing vt-mix scan-shift four-state bist-netlist grid-drop signoff-scripts test-scripts
+.PHONY: flat-timing vt-mix scan-shift four-state bist-netlist grid-drop drc-macro-pins signoff-scripts test-scripts
 
 # Flat timing of both levels, every mode at SS and FF
 flat-timing:
@@ -61,9 +61,15 @@ ir-maps:
 	done
 
 # Every script, each run to its end
+# The engine's DRC markers of M4.W.3 and V4.M4.EN.1, each on a memory's
+# supply pin inside a head, from the engine's sign-off run
+DRC_MACRO_PINS_ARGS ?=
+drc-macro-pins:
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/drc_macro_pins.py $(DRC_MACRO_PINS_ARGS)
+
 signoff-scripts:
 	status=0; \
-	for target in flat-timing vt-mix scan-shift four-state bist-netlist grid-drop; do \
+	for target in flat-timing vt-mix scan-shift four-state bist-netlist grid-drop drc-macro-pins; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
