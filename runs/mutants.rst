@@ -50,3 +50,26 @@ survivors that remain are listed, with the reason no run reaches them, in
 its report.
 
 Not run: a second draw (``--seed``), and mutants on the netlists.
+
+Engine, with the eight-tile run
+-------------------------------
+
+Survivor 20 is bit 5 of the PAIRS counter's increment stuck at 0, so the
+count falls back to 0 at 32 pairs. Every case of the twelve runs has at
+most six pairs. The case ``tests/cases/long`` (eight query tiles, 36
+pairs) and the run ``+test=long`` were added as an extra bench in
+``signoff/engine.toml`` (commit 1c03e01); on the RTL the run passes in 449
+s of simulation. ``signoff run signoff/engine.toml --only mutants -j 6``
+at that commit (5,642 s):
+
+.. code-block:: text
+
+   all      86.7% (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control  95%   (at least 70), 19 of 20 caught (1 others proved equivalent)
+   note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+The long run caught mutant 20 with ``PAIRS after the job: ... gave
+00000004, expected 00000024``. Survivors 2, 8, 14 and 23 (all modules) and
+106 (control) remain, with the reasons given in the first draw above. The
+engine's whole run at d6bbc6b, before the long run existed, drew the same
+30 and caught 25.

@@ -44,3 +44,6 @@ own-flat-base-FF,engine and heads flat,final,"final head and engine netlists bef
 engine-grid-1,engine,sign-off (--only) after the grid change,"commit b3bd0b8, engine rebuilt",861.84,3.9,0.0,20.3,,,,,engine-grid.rst,"9 by 17 bumps, M9 3.8 um, M8 1.68 um at 5.4 um; power 797.9 mW with heads at 98.18 mW; IR 1.23% (sign-off), 1.09% (own grid check); gatesim 24 of 24"
 own-flat-final-SS,engine and heads flat,final,"rebuilt engine (b3bd0b8) and final head",861.84,7.0,0.0,38.7,,,,,engine-grid.rst,"every mode; insertion 491.2 ps, skew 50.4 ps; port to head pins 271.3-290.7 ps"
 own-flat-final-FF,engine and heads flat,final,"rebuilt engine (b3bd0b8) and final head",861.84,252.3,0.0,20.8,,,,,engine-grid.rst,every mode
+head-whole-3,head,sign-off (whole run),"commit d6bbc6b, final layout",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,signoff-whole.rst,"SIGNOFF PASS; 98.18 mW; IR 0.53%"
+engine-whole-3,engine,sign-off (whole run),"commit d6bbc6b, final layout",861.84,3.9,0.0,20.3,,13508 M4.W.3 markers on memory supply pins (766 windows),4211,84.4,signoff-whole.rst,"first complete report; open mutants, drc, levels, goals; record failed on stale figures"
+engine-mutants-long,engine,sign-off (--only mutants),commit 1c03e01 (extra bench long),861.84,,,,,,,,signoff-whole.rst,"26 of 30 (86.7%), control 19 of 20"

@@ -176,3 +176,113 @@ the record *Engine power grid*):
      - no control output unknown after reset
    * - BIST on the final netlists
      - bist, bist_fault and bist_fault_all pass
+
+Whole runs on the final layout
+------------------------------
+
+Both levels were rebuilt with ``make handoff`` from a clone at commit
+d6bbc6b (the head's and the engine's final netlists came out identical,
+byte for byte, with 8 and with 12 threads), and the two sign-off runs were
+started side by side: the head's with ``-j 8``, the engine's with ``-j 6``,
+neither with ``--record``.
+
+Head (2 hours 8 minutes):
+
+.. code-block:: text
+
+   PASS  lock          2 of 2     PASS  rtl          7 of 7
+   PASS  placement     4 of 4     PASS  exceptions   3 of 3
+   PASS  size          2 of 2     PASS  constrained 26 of 26
+   PASS  design       14 of 14    PASS  clocks      15 of 15
+   PASS  structure     6 of 6     PASS  sdc         29 of 29
+   PASS  grid          7 of 7     PASS  coverage     3 of 3
+   PASS  lvs           7 of 7     PASS  macros      15 of 15
+   PASS  crossings     4 of 4     PASS  routing      6 of 6
+   PASS  parasitics    3 of 3     PASS  drc          3 of 3
+   PASS  electrical   19 of 19    PASS  gatesim     24 of 24
+   PASS  corners      14 of 14    PASS  mutants      2 of 2
+   PASS  slack        54 of 54    PASS  power        3 of 3
+   PASS  bench        15 of 15    PASS  ir           2 of 2
+   PASS  equiv         6 of 6     PASS  record      19 of 19
+   SIGNOFF PASS head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures equal those of the first whole run: setup +24.7 ps (SS), hold
++20.2 ps (FF), 98.18 mW, 0.53% of drop, mutants 86.7% and 85.0%, lines
+98.9% and branches 98.4%.
+
+Engine (3 hours 53 minutes, 13,994 s of it in the DRC):
+
+.. code-block:: text
+
+   PASS  lock          2 of 2     PASS  exceptions   3 of 3
+   PASS  size          2 of 2     PASS  clocks      24 of 24
+   PASS  structure     7 of 7     PASS  constrained 26 of 26
+   PASS  placement     4 of 4     PASS  sdc         30 of 30
+   PASS  design       14 of 14    PASS  power        4 of 4
+   PASS  equiv         6 of 6     PASS  gatesim     24 of 24
+   PASS  crossings    11 of 11    PASS  ir           2 of 2
+   PASS  rtl           6 of 6     PASS  routing      6 of 6
+   PASS  parasitics    3 of 3     PASS  grid         7 of 7
+   PASS  electrical   19 of 19    PASS  macros       7 of 7
+   PASS  corners      14 of 14    PASS  bench       16 of 16
+   PASS  slack        63 of 63    PASS  lvs          7 of 7
+   PASS  coverage      3 of 3
+   OPEN  mutants      1 of 2: all 83.3% (25 of 30, bar 85%)
+   OPEN  drc          3 of 4: rule/M4.W.3, 13,508 markers in 766 windows
+   OPEN  levels       0 of 1: mla_head: no run of its own has judged this GDS
+   OPEN  goals        0 of 1: bench_pair_cycles 35866 (at most 18280)
+   FAIL  record       3 of 5: 15 figures not in runs/signoff.csv;
+                      cell_area_um2 4211, recorded as 4340.1
+   SIGNOFF FAIL engine (not signed off): 25 passed; failed: record; open: mutants, drc, levels, goals
+
+This is the engine's first complete report. Setup is +3.9 ps (SS) and hold
++20.3 ps (FF) in every mode, power 797.9 mW with each head at 98.18 mW, IR
+drop 1.23% (7.73 mV), lines 98.7% and branches 98.0%, and the router and
+the LVS trace find nothing. What it left open:
+
+* **record**: the figures in ``runs/signoff.csv`` were written by the
+  engine's run of the layout before the grid was strengthened, and this run
+  had no ``--record``. The figures were recorded afterwards from a run of
+  the checks that give them (below).
+* **levels**: the head's run was still going when the engine's levels
+  check looked for it. Once the head's run had passed, ``signoff run
+  signoff/engine.toml --only levels`` (commit 1c03e01) passed its item and
+  failed only on the pending row, which is gone.
+* **mutants**: 25 of 30 as drawn before. Survivor 20, bit 5 of the PAIRS
+  counter stuck at 0, shows only in a job of over 31 pairs. A run of eight
+  query tiles (``+test=long``, 36 pairs, 449 s of simulation) is now an
+  extra bench of the engine's configuration (commit 1c03e01); with it
+  ``--only mutants`` caught 26 of 30 (86.7%) and 19 of 20 in control
+  logic, and failed only on the pending row, which is gone. The sign-off
+  notes that at a release only the design's own twelve runs count, which
+  catch 25 of 30.
+* **drc**: only M4.W.3 breaks a rule that stock blocks keep (below).
+* **goals**: the locked throughput goal, pending since the first session.
+
+The engine's M4.W.3 markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every one of the 13,508 markers is a vertical edge, 96 nm long, of a
+216 x 96 nm M4 shape inside a head: the M4 landing of a grid via where a
+head's M5 strap crosses a memory's M4 supply pin (``via4_5_216_96_2_1``,
+two cuts). The memories have no layout. At the head, the sign-off draws
+their LEF pins into each DRC window (the head's windows hold 388 M4
+shapes of 16.624 x 0.096 um, the pins), so these landings merge into the
+pins, and the head's DRC passes. In the engine's windows the memories sit
+inside the head's GDS and no pin is drawn (of three engine windows read,
+one holds 43 landings of 216 x 96 nm and no pin shape), so each landing reads as an M4 shape
+whose height is four times the 24 nm minimum. The item is pending with a
+reason that starts with 'tool:'. The project's check
+``drc_macro_pins.py`` (``make drc-macro-pins``) maps every M4.W.3 and
+V4.M4.EN.1 marker of the engine's list through the head's and the
+memory's placement, and passes only if it lies inside a memory's M4 supply
+pin:
+
+.. code-block:: text
+
+   drc macro pins: M4.W.3: 13508 markers inside a memory's M4 supply pin
+   drc macro pins: V4.M4.EN.1: 0 markers inside a memory's M4 supply pin
+   drc macro pins: PASS: all 13508 markers of M4.W.3, V4.M4.EN.1 lie on memory supply pins
+
+Changing the vias to single cuts to hide the landings from the check was
+not done: it would weaken the memories' supply to suit the check.
