@@ -242,8 +242,14 @@ the LVS trace find nothing. What it left open:
 
 * **record**: the figures in ``runs/signoff.csv`` were written by the
   engine's run of the layout before the grid was strengthened, and this run
-  had no ``--record``. The figures were recorded afterwards from a run of
-  the checks that give them (below).
+  had no ``--record``. The figures were recorded afterwards, on the same
+  layout, by ``signoff run signoff/engine.toml --only
+  bench,size,placement,routing,power,slack,exceptions,record --record -j
+  14`` (commit 8d23e24, 21 minutes): those seven checks passed again with
+  the same figures, and the record item wrote 17 figures to
+  ``runs/signoff.csv`` (setup +3.9 ps, hold +20.3 ps, 797.9 mW, cell area
+  4,211 um2, 13,741 cells synthesized). No whole run of the engine has
+  yet been compared with them.
 * **levels**: the head's run was still going when the engine's levels
   check looked for it. Once the head's run had passed, ``signoff run
   signoff/engine.toml --only levels`` (commit 1c03e01) passed its item and
