@@ -283,3 +283,10 @@ Integration notes
 - Latent beats that arrive while no job runs, or after the last pair of a
   job has been sent, are accepted and dropped, so a wrong stream never stops
   the engine.
+- The heads' memories are the kit's abstract SRAMs, with LEF views and no
+  layout. Each head joins their M4 supply pins from its M5 straps with
+  two-cut vias whose M4 landing (216 by 96 nm) lies inside the pin. Merge
+  the memories' layout into the heads' GDS before a full-chip DRC: without
+  it, each landing stands alone and breaks M4.W.3 (an M4 height of four
+  minimum widths), 13,508 times in the engine's sampled windows (record
+  *Whole sign-off runs*).
