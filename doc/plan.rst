@@ -818,6 +818,34 @@ mode is timed like its functional mode. Uncertainty is 35 ps for setup and
 late. The memories have a single timing view for every corner, so their
 own delays get 10% instead.
 
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The clock tree has 590 ps from the engine's ``clk`` port to any flop of
+either level, and 100 ps of skew over all of them, at SS with the late
+derate. The two levels split that time as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Insertion
+     - Spread
+   * - engine ``clk`` port to each head's clock pin, a balanced trunk on M6
+       and M7
+     - at most 310 ps
+     - 25 ps between the eight pins
+   * - head clock pin to each of its flops
+     - at most 250 ps
+     - 50 ps
+
+The split follows the trunk's geometry. The far head pins lie about
+780 um from the west-edge port, and each 100 um stage of a repeated trunk
+costs 33 to 39 ps at SS, so the trunk needs about 290 ps even with the
+buffers and layers tried in record *Engine clock trunk*. A routed head
+measures about 200 ps from its pin. The split was 270 ps and 280 ps before
+layout.
+
 Engine ports
 ~~~~~~~~~~~~
 
