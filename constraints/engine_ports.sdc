@@ -67,3 +67,13 @@ set_max_delay 2111 -ignore_clock_latency -from [get_ports hresetn] -to [get_cloc
 # The acknowledge, the read data and the status bits cross back the same way
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# Scan lockup latches
+# Each DLLx1 ahead of a head opens on the falling edge of clk. Borrowing is
+# barred so that a late hop from the previous head shows as a setup miss at
+# the latch, where the layout's timing repair sees it, instead of passing
+# into the next head unseen. The latches exist once the chains are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+  set_max_time_borrow 0 $lockups
+}

@@ -54,6 +54,8 @@ export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/pre_cts.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/post_cts.tcl
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 25
+# Setup margin that timing repair keeps for later ECOs
+export SETUP_SLACK_MARGIN = 40
 
 # M8 and M9 need a resistance for the final report's drop analysis
 export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))layer_rc.tcl
