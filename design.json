@@ -23,7 +23,7 @@
       "+test=fabric_reset +case=tests/cases/short",
       "+test=handshake_reset",
       "+test=one_tile +case=tests/cases/one_tile",
-      "+test=sparse +case=tests/cases/sparse",
+      "+test=sparse +case=tests/cases/long_sparse +watchdog_us=3000",
       "+test=late_query +case=tests/cases/short",
       "+test=bist",
       "+test=bist_fault +mbist_fault",

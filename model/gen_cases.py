@@ -157,7 +157,7 @@ CASES = [
     ("short", lambda: dense_case(2, 2), True, 0.0, ()),
     ("one_tile", lambda: dense_case(3, 1), False, 0.0, ()),
     ("sparse", lambda: sparse_case(4, 2), False, 0.5, (1,)),
-    ("long", lambda: dense_case(5, 8), True, 0.0, ()),
+    ("long_sparse", lambda: sparse_case(6, 8), False, 0.5, (1,)),
 ]
 
 

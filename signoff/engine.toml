@@ -123,14 +123,6 @@ scheme = "static"
 from = ["scan_en", "mbist_en"]
 reason = "set before a test starts and held through it"
 
-# A job of eight query tiles (36 pairs), longer than the bench's twelve
-# runs may be together. Only it takes the PAIRS count past 31, so only it
-# sees a fault in bit 5 of that counter (mutant 20 of the first draw).
-[[extra_bench]]
-top = "mla_engine_tb"
-files = ["tb/mla_tb_pkg.sv", "tb/mla_engine_tb.sv"]
-plusargs = ["+test=long +case=tests/cases/long"]
-
 # Power in the virus window of the workload run
 [power]
 workload = "+test=workload +case=tests/cases/workload"

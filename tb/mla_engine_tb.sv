@@ -1225,7 +1225,7 @@ module mla_engine_tb;
     finish_job(tiles);
   endtask
 
-  // test: sparse, one_tile and long (a job of eight tiles, 36 pairs), with light flow control
+  // test: sparse and one_tile, with light flow control
   task automatic test_plain(input int gaps, input int mode, input bit restart);
     load_case();
     init_run(1'b0);
@@ -1778,7 +1778,6 @@ module mla_engine_tb;
       "late_query", "core_reset": limit_us = 500.0;
       "fabric_reset", "sparse": limit_us = 300.0;
       "one_tile": limit_us = 150.0;
-      "long": limit_us = 2500.0;
       "bist", "bist_fault", "bist_fault_all": limit_us = 400.0;
       default: limit_us = 100.0;
     endcase
@@ -1800,7 +1799,6 @@ module mla_engine_tb;
       "fabric_reset": test_fabric_reset();
       "handshake_reset": test_handshake_reset();
       "one_tile": test_plain(0, 0, 1'b1);
-      "long": test_plain(0, 0, 1'b0);
       "sparse": test_plain(10, 1, 1'b0);
       "late_query": test_late_query();
       "bist": test_bist(1'b0);
