@@ -37,6 +37,9 @@ ENGINE_PICTURE_DENSITY = true
 .PHONY: all signoff ci-layout check-floorplan check-floorplan-bad pictures
 all: engine-final
 
+# Commit of the checkout that made a stage, kept beside its stamp
+record_commit = { git describe --always --dirty 2>/dev/null || echo unknown; } > $(1).commit
+
 # Stage rules of one level, given its name and its variables' prefix
 define level_rules
 $(1)_WORK = $$(abspath $$(BUILD)/$(1))
@@ -76,6 +79,7 @@ $$($(1)_STAMPS)/views.in: $$($(1)_STAMPS)/final.in FORCE
 $$($(1)_STAMPS)/synth.done: $$($(1)_STAMPS)/synth.in
 	rm -f $$($(1)_RESULTS)/1_*
 	$$($(1)_FLOW) do-yosys do-1_synth
+	$$(call record_commit,$$@)
 	touch $$@
 
 # Floorplan, macros, pins, taps and grid
@@ -84,6 +88,7 @@ $$($(1)_STAMPS)/floorplan.done: $$($(1)_STAMPS)/floorplan.in $$($(1)_STAMPS)/syn
 		--lef-dir $$($(2)_LEF_DIR) --out $$($(1)_WORK)/floorplan
 	$$($(1)_FLOW) do-floorplan
 	$$(call write_def,$(1),2_floorplan)
+	$$(call record_commit,$$@)
 	touch $$@
 
 # Placement, with the scan chains stitched after global placement
@@ -91,29 +96,35 @@ $$($(1)_STAMPS)/place.done: $$($(1)_STAMPS)/place.in $$($(1)_STAMPS)/floorplan.d
 	$$($(1)_FLOW) do-place
 	$$(call write_def,$(1),3_place)
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/place_report.tcl) RUN_LOG_NAME_STEM=3_6_place_report
+	$$(call record_commit,$$@)
 	touch $$@
 
 $$($(1)_STAMPS)/cts.done: $$($(1)_STAMPS)/cts.in $$($(1)_STAMPS)/place.done
 	$$($(1)_FLOW) do-cts
+	$$(call record_commit,$$@)
 	touch $$@
 
 $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.in $$($(1)_STAMPS)/cts.done
 	$$($(1)_FLOW) do-route
+	$$(call record_commit,$$@)
 	touch $$@
 
 $$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.in $$($(1)_STAMPS)/route.done
 	$$($(1)_FLOW) do-finish
 	$$(call write_def,$(1),6_final)
+	$$(call record_commit,$$@)
 	touch $$@
 
 $$($(1)_STAMPS)/gds.done: $$($(1)_STAMPS)/gds.in $$($(1)_STAMPS)/final.done
 	$$($(1)_FLOW) $$($(2)_GDS_ARGS) do-gds
+	$$(call record_commit,$$@)
 	touch $$@
 
 # Abstract and one timing view per corner, each in its own session
 $$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/views.in $$($(1)_STAMPS)/final.done
 	$$(foreach corner,$$(VIEW_CORNERS),$$($(1)_FLOW) CORNER=$$(corner) CORNERS= run \
 		RUN_SCRIPT=$$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=7_views_$$(corner) &&) true
+	$$(call record_commit,$$@)
 	touch $$@
 
 # Timing, clock insertion and skew of a stage, one session a corner
@@ -186,6 +197,7 @@ $(engine_STAMPS)/eco.done: $(engine_STAMPS)/eco.in $(engine_STAMPS)/final.done
 	$(ENGINE_ECO_FLOW) do-6_report
 	$(foreach corner,$(REPORT_CORNERS),$(ENGINE_ECO_FLOW) CORNER=$(corner) CORNERS= REPORT_STAGE=6_final \
 		run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl) RUN_LOG_NAME_STEM=8_report_6_final_$(corner) &&) true
+	$(call record_commit,$@)
 	touch $@
 $(engine_STAMPS)/gds.done: $(engine_STAMPS)/eco.done
 
@@ -194,6 +206,7 @@ $(engine_STAMPS)/gds.done: $(engine_STAMPS)/eco.done
 $(engine_STAMPS)/eco_views.done: $(engine_STAMPS)/eco.done flow/common/views.tcl $(ENGINE_SDC)
 	$(foreach corner,$(VIEW_CORNERS),$(ENGINE_ECO_FLOW) CORNER=$(corner) CORNERS= run \
 		RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+	$(call record_commit,$@)
 	touch $@
 
 .PHONY: engine-eco engine-eco-views
@@ -240,18 +253,125 @@ ci-layout: head-place check-floorplan-bad
 	$(PYTHON) scripts/check_floorplan.py head --def $(head_RESULTS)/3_place.def \
 		--config $(head_CONFIG) $(addprefix --lef ,$(CHECK_LEFS))
 
-# Hand-off views of both levels, in one folder
+# Hand-off views of both levels, in one folder. The layout and its timing
+# views come first. A second make then writes the constraints, scan chains
+# and bumps, checks the views and copies them with their manifest.
 HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
+HANDOFF_WORK = $(BUILD)/handoff-work
+HANDOFF_MODES = func shift bist
+.PHONY: handoff handoff-files
 handoff: head-gds head-views engine-gds engine-eco-views
-	mkdir -p $(HANDOFF)/head $(HANDOFF)/engine
-	cp $(head_RESULTS)/6_final.gds $(head_RESULTS)/6_final.v $(head_RESULTS)/6_final.spef \
-		$(head_RESULTS)/6_final.sdc $(head_RESULTS)/mla_head.lef $(head_RESULTS)/mla_head_*.lib $(HANDOFF)/head/
-	cp $(ENGINE_ECO_RESULTS)/6_final.gds $(ENGINE_ECO_RESULTS)/6_final.v $(ENGINE_ECO_RESULTS)/6_final.spef \
-		$(ENGINE_ECO_RESULTS)/6_final.def $(ENGINE_ECO_RESULTS)/mla_engine.lef \
-		$(ENGINE_ECO_RESULTS)/mla_engine_*.lib $(HANDOFF)/engine/
-	cp constraints/*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)/head $(HANDOFF)/engine
+	$(MAKE) --no-print-directory handoff-files
+
+# Kit and memory views at SS, for the constraint check
+SS_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+HEAD_CHECK_LIBS = $(SS_LIBS) $(MEMORY_LIBS)
+ENGINE_CHECK_LIBS = $(SS_LIBS) $(head_RESULTS)/mla_head_WC.lib
+
+# Stand-alone constraints of one mode, given the level, the mode, the
+# level's results and its flow. A session on the routed level names the
+# register that each clock's port budgets are measured from, the script
+# writes the file, and a fresh session loads it on the netlist.
+define mode_rules
+$$(HANDOFF_WORK)/$(1)/mla_$(1)_$(2).references: $$($(3))/6_final.odb $$($(3))/6_final.spef \
+		constraints/$(1)_$(2).sdc flow/common/mode_sdc.tcl
+	mkdir -p $$(@D)
+	rm -f $$@
+	MODE_SDC=$$(abspath constraints/$(1)_$(2).sdc) MODE_REFERENCES=$$(abspath $$@) $$($(4)) run \
+		RUN_SCRIPT=$$(abspath flow/common/mode_sdc.tcl) RUN_LOG_NAME_STEM=7_mode_sdc_$(2)
+	test -s $$@
+	$$(call record_commit,$$@)
+$$(HANDOFF_WORK)/$(1)/mla_$(1)_$(2).sdc: $$(HANDOFF_WORK)/$(1)/mla_$(1)_$(2).references scripts/flatten_sdc.py \
+		$$(wildcard constraints/*.sdc)
+	$$(PYTHON) scripts/flatten_sdc.py constraints/$(1)_$(2).sdc --references $$< --out $$@
+	$$(call record_commit,$$@)
+$$(HANDOFF_WORK)/$(1)/mla_$(1)_$(2).sdc.check: $$(HANDOFF_WORK)/$(1)/mla_$(1)_$(2).sdc scripts/check_sdc.py \
+		$$($(3))/6_final.v
+	$$(PYTHON) scripts/check_sdc.py $$< --top mla_$(1) --netlist $$($(3))/6_final.v \
+		$$(addprefix --lib ,$$($(5))) --spef $$($(3))/6_final.spef --corner SS --summary $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_rules,head,$(mode),head_RESULTS,head_FLOW,HEAD_CHECK_LIBS)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_rules,engine,$(mode),ENGINE_ECO_RESULTS,ENGINE_ECO_FLOW,ENGINE_CHECK_LIBS)))
+
+# Scan chains of each level from its final netlist
+$(HANDOFF_WORK)/head/mla_head_scan_chains.csv $(HANDOFF_WORK)/head/mla_head_scan_order.csv &: \
+		$(head_RESULTS)/6_final.v scripts/scan_chains.py signoff/scripts/scan_shift.py signoff/scripts/netlist.py
+	$(PYTHON) scripts/scan_chains.py head --netlist $< --out-dir $(@D)
+	$(call record_commit,$(@D)/mla_head_scan_chains.csv)
+	$(call record_commit,$(@D)/mla_head_scan_order.csv)
+$(HANDOFF_WORK)/engine/mla_engine_scan_chains.csv $(HANDOFF_WORK)/engine/mla_engine_scan_order.csv &: \
+		$(ENGINE_ECO_RESULTS)/6_final.v $(head_RESULTS)/6_final.v scripts/scan_chains.py \
+		signoff/scripts/scan_shift.py signoff/scripts/netlist.py
+	$(PYTHON) scripts/scan_chains.py engine --netlist $< --head-netlist $(head_RESULTS)/6_final.v --out-dir $(@D)
+	$(call record_commit,$(@D)/mla_engine_scan_chains.csv)
+	$(call record_commit,$(@D)/mla_engine_scan_order.csv)
+
+# Bump map of the engine, checked against the floorplan's feed points
+$(HANDOFF_WORK)/engine/mla_engine_bumps.csv: $(ENGINE_ECO_RESULTS)/6_final.def $(engine_WORK)/floorplan/sources.toml \
+		scripts/bump_map.py flow/common/floorplan.py $(engine_CONFIG)
+	$(PYTHON) scripts/bump_map.py --def $< --sources $(engine_WORK)/floorplan/sources.toml --out $@
+	$(call record_commit,$@)
+
+# Timing views that differ by corner, and GDS with the heads merged
+$(HANDOFF_WORK)/head/views.check: $(foreach corner,$(VIEW_CORNERS),$(head_RESULTS)/mla_head_$(corner).lib) \
+		scripts/check_views.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/check_views.py $(filter %.lib,$^) --show "scan_out[0]" --summary $@
+$(HANDOFF_WORK)/engine/views.check: $(foreach corner,$(VIEW_CORNERS),$(ENGINE_ECO_RESULTS)/mla_engine_$(corner).lib) \
+		scripts/check_views.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/check_views.py $(filter %.lib,$^) --show "scan_out[0]" --show "scan_out[8]" --summary $@
+$(HANDOFF_WORK)/head/gds.check: $(head_RESULTS)/6_final.gds scripts/check_gds.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/check_gds.py $< --top mla_head --summary $@
+$(HANDOFF_WORK)/engine/gds.check: $(ENGINE_ECO_RESULTS)/6_final.gds $(HEAD_ABSTRACT) scripts/check_gds.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/check_gds.py $< --top mla_engine --block mla_head=8 --lef $(HEAD_ABSTRACT) --summary $@
+
+# Files of the hand-off, each as destination|source|record|command, where
+# the record's .commit file holds the commit that made it
+HANDOFF_SPEF_NOTE = the kit has one set of extraction rules, so this one file serves the slow and the fast corner
+define handoff_level_list
+$(1)/mla_$(1).gds|$(2)/6_final.gds|$($(1)_STAMPS)/gds.done|make $(1)-gds, the flow's GDS stage$(if $(filter engine,$(1)), with the heads' GDS merged)
+$(1)/mla_$(1).lef|$(2)/mla_$(1).lef|$(3)|make $(4), flow/common/views.tcl
+$(1)/mla_$(1)_WC.lib|$(2)/mla_$(1)_WC.lib|$(3)|make $(4), flow/common/views.tcl with CORNER=WC alone in its session
+$(1)/mla_$(1)_TC.lib|$(2)/mla_$(1)_TC.lib|$(3)|make $(4), flow/common/views.tcl with CORNER=TC alone in its session
+$(1)/mla_$(1)_BC.lib|$(2)/mla_$(1)_BC.lib|$(3)|make $(4), flow/common/views.tcl with CORNER=BC alone in its session
+$(1)/mla_$(1).v|$(2)/6_final.v|$(5)|make $(6), final netlist with scan
+$(1)/mla_$(1).spef|$(2)/6_final.spef|$(5)|make $(6), extraction of the final layout; $(HANDOFF_SPEF_NOTE)
+$(1)/mla_$(1).def|$(2)/6_final.def|$(5)|make $(6), DEF of the final database
+$(1)/mla_$(1)_func.sdc|$(HANDOFF_WORK)/$(1)/mla_$(1)_func.sdc|$(HANDOFF_WORK)/$(1)/mla_$(1)_func.sdc|make handoff, flow/common/mode_sdc.tcl then scripts/flatten_sdc.py constraints/$(1)_func.sdc
+$(1)/mla_$(1)_shift.sdc|$(HANDOFF_WORK)/$(1)/mla_$(1)_shift.sdc|$(HANDOFF_WORK)/$(1)/mla_$(1)_shift.sdc|make handoff, flow/common/mode_sdc.tcl then scripts/flatten_sdc.py constraints/$(1)_shift.sdc
+$(1)/mla_$(1)_bist.sdc|$(HANDOFF_WORK)/$(1)/mla_$(1)_bist.sdc|$(HANDOFF_WORK)/$(1)/mla_$(1)_bist.sdc|make handoff, flow/common/mode_sdc.tcl then scripts/flatten_sdc.py constraints/$(1)_bist.sdc
+$(1)/mla_$(1)_scan_chains.csv|$(HANDOFF_WORK)/$(1)/mla_$(1)_scan_chains.csv|$(HANDOFF_WORK)/$(1)/mla_$(1)_scan_chains.csv|make handoff, scripts/scan_chains.py $(1) on the final netlist
+$(1)/mla_$(1)_scan_order.csv|$(HANDOFF_WORK)/$(1)/mla_$(1)_scan_order.csv|$(HANDOFF_WORK)/$(1)/mla_$(1)_scan_order.csv|make handoff, scripts/scan_chains.py $(1) on the final netlist
+endef
+define HANDOFF_LIST
+$(call handoff_level_list,head,$(head_RESULTS),$(head_STAMPS)/views.done,head-views,$(head_STAMPS)/final.done,head-final)
+$(call handoff_level_list,engine,$(ENGINE_ECO_RESULTS),$(engine_STAMPS)/eco_views.done,engine-eco-views,$(engine_STAMPS)/eco.done,engine-eco)
+engine/mla_engine_bumps.csv|$(HANDOFF_WORK)/engine/mla_engine_bumps.csv|$(HANDOFF_WORK)/engine/mla_engine_bumps.csv|make handoff, scripts/bump_map.py on the final DEF and the floorplan's feed points
+endef
+
+HANDOFF_MADE = $(foreach level,head engine,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/mla_$(level)_$(mode).sdc)) \
+	$(foreach level,head engine,$(HANDOFF_WORK)/$(level)/mla_$(level)_scan_chains.csv) \
+	$(HANDOFF_WORK)/engine/mla_engine_bumps.csv
+handoff-files: $(HANDOFF_MADE) $(HANDOFF_WORK)/head/views.check $(HANDOFF_WORK)/engine/views.check \
+		$(HANDOFF_WORK)/head/gds.check $(HANDOFF_WORK)/engine/gds.check \
+		$(foreach level,head engine,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/mla_$(level)_$(mode).sdc.check))
+	$(foreach level,head engine,cat $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/mla_$(level)_$(mode).sdc.check) \
+		> $(HANDOFF_WORK)/$(level)/sdc.check &&) true
+	$(file >$(HANDOFF_WORK)/files.txt,$(HANDOFF_LIST))
+	rm -rf $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_WORK)/files.txt --out $(HANDOFF) \
+		--note "Timing views of the head=$(HANDOFF_WORK)/head/views.check" \
+		--note "Timing views of the engine=$(HANDOFF_WORK)/engine/views.check" \
+		--note "GDS of the head=$(HANDOFF_WORK)/head/gds.check" \
+		--note "GDS of the engine=$(HANDOFF_WORK)/engine/gds.check" \
+		--note "Constraints of the head=$(HANDOFF_WORK)/head/sdc.check" \
+		--note "Constraints of the engine=$(HANDOFF_WORK)/engine/sdc.check"
+	ls -l $(HANDOFF) $(HANDOFF)/head $(HANDOFF)/engine
 
 # Every level from a clean checkout to GDS, then the sign-off and the
 # project's own checks, each run to its end. The head's run goes first,

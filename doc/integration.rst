@@ -273,20 +273,304 @@ Integration notes
 - Both clocks must run for either reset to act, because every register
   except the reset synchronizers has a synchronous reset.
 - ``hsize`` is not read. ``scan_in`` is not read and ``scan_out`` is tied
-  low in the RTL, because the chains are stitched in layout. Engine chain k
-  (0 to 7) takes an eighth of the spine's ``clk`` registers (about 750 by
-  the trial synthesis) and then chain k of heads 0 to 7. Chain 8 holds the
-  ``hclk`` registers (about 85).
+  low in the RTL, because the chains are stitched in layout. The chains of
+  the final netlist are described under *Scan* below.
 - A head's ``rst_n`` comes from the spine stage of its column and is
   synchronous. A head must take its inputs from its first rising edge with
   ``rst_n`` high.
 - Latent beats that arrive while no job runs, or after the last pair of a
   job has been sent, are accepted and dropped, so a wrong stream never stops
   the engine.
-- The heads' memories are the kit's abstract SRAMs, with LEF views and no
-  layout. Each head joins their M4 supply pins from its M5 straps with
-  two-cut vias whose M4 landing (216 by 96 nm) lies inside the pin. Merge
-  the memories' layout into the heads' GDS before a full-chip DRC: without
-  it, each landing stands alone and breaks M4.W.3 (an M4 height of four
-  minimum widths), 13,508 times in the engine's sampled windows (record
-  *Whole sign-off runs*).
+
+Hand-off
+--------
+
+``make handoff`` brings both levels to their final layout and copies their
+views into ``build/handoff``, one folder a level. The engine's views come
+from its ECO database, and the head's are the ones the engine was built
+with. ``build/handoff/MANIFEST`` gives each file's size, its sha256, the
+commit of the checkout that made it and the command, followed by the
+results of the checks below.
+
+.. list-table:: Views of each level, where ``top`` is ``mla_head`` or ``mla_engine``
+   :header-rows: 1
+
+   * - File
+     - Holds
+     - Use
+   * - ``top.gds``
+     - the final layout, the engine's with the eight heads merged
+     - chip assembly, DRC and LVS, after the memories are merged
+   * - ``top.lef``
+     - abstract with pins, obstructions and supply pins
+     - placement and routing of the level above
+   * - ``top_WC.lib``, ``top_TC.lib``, ``top_BC.lib``
+     - timing model in functional mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C)
+     - timing of the level above at each corner
+   * - ``top.v``
+     - final netlist with scan
+     - gate-level simulation, equivalence, flat timing
+   * - ``top.spef``
+     - parasitics extracted from the final layout
+     - flat timing with the netlist, at every corner
+   * - ``top.def``
+     - final placement and routing
+     - flat analysis of the chip, pictures
+   * - ``top_func.sdc``, ``top_shift.sdc``, ``top_bist.sdc``
+     - the constraints of each mode in one file
+     - timing of the level alone, port budgets
+   * - ``top_scan_chains.csv``
+     - each chain's ports, clock, length, heads, lockup latches and output
+       polarity
+     - test pattern generation, the chip's scan stitching
+   * - ``top_scan_order.csv``
+     - each chain's elements in order from ``scan_in``
+     - the same
+   * - ``mla_engine_bumps.csv``
+     - each bump's centre, net and pad size, in um from the engine's lower
+       left corner
+     - the chip's bump plan and package
+
+Each timing model is written in a session that holds its corner alone,
+from the functional constraints without driving cells, so that every arc
+starts at the port. ``make handoff`` compares the three models of a level
+on every clock-to-output arc and fails if the fast one is not at most 0.90
+of the slow one. On the engine's models ``scan_out[0]`` follows ``clk`` by
+502.8 ps at WC, 396.3 ps at TC and 340.3 ps at BC, and over all 307 arcs
+the BC delay is 0.52 to 0.68 of the WC one, as for the kit's cells (0.54
+for a flop's clock to output, 0.66 for an SLVT buffer).
+
+The kit has one set of extraction rules, and the flow extracts each level
+once. The single SPEF therefore serves the slow and the fast corner alike.
+No corner-specific parasitics exist.
+
+Each constraint file is the mode's file from ``constraints/`` with every
+file that it sources put in place. The port budgets of the project's files
+are measured from a register near the mean clock arrival, which a helper of
+the sign-off command finds on the built tree. The hand-off file names that
+register instead (``-reference_pin``) and propagates the clocks. It keeps
+the driving cells of the ports. Set ``::no_driving_cells`` before you read
+it to leave them out, as the timing models do. ``make handoff`` loads each
+file in a fresh OpenSTA session with the level's netlist, its SPEF and the
+SS views, and fails on any warning or error.
+
+The heads' memories are the kit's abstract SRAMs, with LEF views and no
+layout, and neither GDS holds them. Each head joins their M4 supply pins
+from its M5 straps with two-cut vias whose M4 landing (216 by 96 nm) lies
+inside the pin. Merge the memories' layout into the engine's GDS before a
+full-chip DRC. Without it, each landing stands alone and breaks M4.W.3 (an
+M4 height of four minimum widths), 13,508 times in the engine's sampled
+windows (record *Whole sign-off runs*).
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The engine's WC model gives the latency from its ``clk`` pin to its
+registers, including the heads' own trees, as clock tree arcs of that pin.
+The figures below are read from the model that ``make handoff`` wrote from
+the layout of commit d6bbc6b.
+
+.. list-table:: Clock tree arcs of ``clk`` in ``mla_engine_WC.lib``, in ps
+   :header-rows: 1
+
+   * - Edge at the port
+     - Earliest, 0 ps slew
+     - Latest, 0 ps slew
+     - Latest, 300.7 ps slew
+   * - rising
+     - 349.2
+     - 458.3
+     - 474.0
+   * - falling
+     - 365.1
+     - 481.9
+     - 520.1
+
+The specification allows 590 ps from the engine's port to any flop and
+100 ps of skew across the hierarchy. The latest rising arrival in the
+model, 458.3 ps, stays 131.7 ps inside the 590 ps. The spread between the
+earliest and the latest arrival (109.1 ps) is not the skew, because it
+sets the earliest register under the early derate (0.95) against the
+latest under the late derate (1.05). The flat timing of both levels at SS
+gives 491.2 ps to the latest flop and 50.4 ps of skew over all flops
+(record *Engine power grid*). OpenSTA's ``report_clock_latency
+-include_internal_latency``, run once on the hand-off netlist, SPEF and
+functional constraints at SS without driving cells, gives 337.6 to
+471.1 ps with the heads' own trees.
+
+Since the port budgets are measured from a register near the mean
+arrival, they hold as written when the chip's tree brings the clock to the
+engine's registers and to its neighbours' registers at the same time. The
+specification builds the neighbouring engines and the network-on-chip port
+to the same insertion.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the time outside the engine, as a maximum input or output
+delay against the reference register. The minimum is 0 for every port in
+every mode. In shift mode both clocks run at 100 MHz (10 ns).
+
+.. list-table:: Engine port budgets, in ps
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional, BIST
+     - Shift
+   * - ``in_*`` inputs, ``in_ready``
+     - ``clk``
+     - 500
+     - 500
+   * - ``out_*`` outputs, ``out_ready``
+     - ``clk``
+     - 445
+     - 445
+   * - ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     - 500
+     - 500
+   * - AHB-Lite inputs with ``hresetn``, AHB-Lite outputs
+     - ``hclk``
+     - 1000
+     - 1000
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 500
+     - 5000
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``hclk``
+     - 500
+     - 5000
+
+``rst_n`` has no budget against a clock. It must reach the reset
+synchronizers within one ``clk`` period (1111 ps) and has no hold check.
+The sign-off configuration holds the same budgets, except that in shift
+mode it gives the AHB-Lite ports its default of 500 ps, where the shift
+constraints keep 1000 ps.
+
+The head's budgets face the spine: 600 ps outside the head on every input
+and output in every mode, and 5000 ps on ``scan_in`` and ``scan_out`` in
+shift mode.
+
+Bumps
+~~~~~
+
+The engine carries 153 bumps, 17 columns by 9 rows on a 50 um pitch, each
+a 20 um square pad. The array is centred on the 861.84 by 437.4 um die.
+The first bump sits at (30.92, 18.70) um and the last at
+(830.92, 418.70) um. VDD and VSS alternate as a checkerboard, VDD where
+the column and row numbers add up to an even number, which gives 77 VDD
+and 76 VSS bumps. Each pad covers two M9 straps of its net (3.8 um wide on
+a 10 um pitch). ``make handoff`` checks the map against the feed points of
+the IR analysis that the floorplan wrote.
+
+Scan
+~~~~
+
+With ``scan_en`` high every register of a chain shifts on each rising edge
+of its clock. Shift at 100 MHz. Hold ``scan_en`` low in functional mode and
+during BIST, since the constraints of both modes take it as 0.
+
+Engine chain k (0 to 7) runs through about 750 of the spine's ``clk``
+registers, then through chain k of heads 0, 1, 2, 3, 7, 6, 5 and 4, with a
+lockup latch (``DLLx1`` on ``clk``, open while ``clk`` is low) ahead of
+each head, named ``scan_lockup_h_k`` for head h. It ends on a scan flop of
+its own (``scan_end_scan_out_k_``) beside its ``scan_out`` pin, whose D is
+tied high, so ``scan_out`` is 0 outside shift. Chain 8 holds the ``hclk``
+registers. The lengths below are traced from the final netlists by
+``scripts/scan_chains.py`` (``make handoff`` on the layout of commit
+d6bbc6b).
+
+.. list-table:: Engine scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - In the engine
+     - In each head
+     - Lockup latches
+     - ``scan_out``
+   * - 0, 4
+     - ``clk``
+     - 14,952
+     - 752
+     - 1,775
+     - 8
+     - upright
+   * - 2, 6
+     - ``clk``
+     - 14,953
+     - 753
+     - 1,775
+     - 8
+     - inverted
+   * - 1, 3, 5, 7
+     - ``clk``
+     - 14,961
+     - 753
+     - 1,776
+     - 8
+     - inverted
+   * - 8
+     - ``hclk``
+     - 85
+     - 85
+     - none
+     - 0
+     - inverted
+
+An inverted chain gives at ``scan_out`` the complement of the bit that
+entered ``scan_in`` as many cycles earlier as the chain holds flops. A load
+of the longest chain takes 14,961 cycles, 149.6 us at 100 MHz. Inside a
+head, chains 0, 2, 4 and 6 hold 1,775 flops and do not invert, and chains 1,
+3, 5 and 7 hold 1,776 and invert.
+
+BIST
+~~~~
+
+Raise ``mbist_en`` after reset with no job running, keep ``scan_en`` low,
+and keep ``mbist_en`` high until the run ends. The controller runs March C-
+with the backgrounds 0x00 and 0x55 on all 96 memories at once, each over
+its own depth. ``mbist_done`` rises 5,304 ``clk`` cycles after
+``mbist_en`` (5.9 us at 900 MHz), in the testbench's ``bist`` run on the
+RTL and on the final netlists (record *Own checks on the final layout*).
+Of these, 5,120 cycles are the memory operations of the 256-word memories
+(six elements for each background, four of them with a read and a write
+per word), and the rest is the start and collection of each element across
+the spine.
+
+.. list-table:: BIST results
+   :header-rows: 1
+
+   * - Where
+     - Result
+   * - ``mbist_done``
+     - high from the end of the run while ``mbist_en`` is high
+   * - ``mbist_fail``
+     - high if any memory failed, valid with ``mbist_done``
+   * - STATUS bits 3 and 4
+     - ``bist_done`` and ``bist_fail``, up to three ``hclk`` cycles later
+   * - BIST_FAIL0 to BIST_FAIL3
+     - one flag for each memory, 12 for each head, numbered as in
+       *IORA-MLA interface*
+
+Lower ``mbist_en`` to leave. ``mbist_done`` falls on the second ``clk``
+edge after it, and the results stay until the next run or core reset.
+BIST overwrites every memory, so load the weights again afterwards.
+
+Supply drop
+~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each rail at 1.25 times
+the virus power, 2.4% at the virus power itself, and the drops of the
+levels add. The sign-off limits hold the engine's grid to 1.4% and the
+head's to 1.0% at the virus power.
+
+At the virus power (797.9 mW for the engine with its eight heads), the
+drop from a bump to a head's cells is 1.76%: 1.23% in the engine's grid
+and 0.53% in the head's. At 1.25 times that power it is 2.2%, which leaves
+the chip's grid, bumps and package 0.8% of 0.63 V (5 mV) on each rail
+(record *Engine power grid*).

@@ -1,0 +1,3 @@
+# Tiny head timing, still sourcing a file
+create_clock -name clk -period 1000 [get_ports clk]
+source tests/cases/handoff/ports.sdc

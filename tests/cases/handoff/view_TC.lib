@@ -1,0 +1,19 @@
+library (tiny_TC) {
+  time_unit : "1ps";
+  cell (mla_head) {
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("scan_out[0]") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) {
+          values("318.0");
+        }
+      }
+    }
+  }
+}
