@@ -22,17 +22,8 @@ REPORT_CORNERS ?= WC BC
 
 # Pictures of the levels, small enough to keep in the repository
 PICTURE_DIR ?= runs
-PICTURE_STAGE ?= 3_place
-PICTURE_NAME ?= placed
-PICTURE_ROUTING ?= false
-HEAD_PICTURE_WIDTH ?= 500
+HEAD_PICTURE_WIDTH ?= 800
 ENGINE_PICTURE_WIDTH ?= 1200
-HEAD_PICTURE_HIDE = M1 M2 M3 M4 V1 V2 V3 V4 V5
-HEAD_PICTURE_GRID = true
-HEAD_PICTURE_DENSITY = false
-ENGINE_PICTURE_HIDE = M2 M3 M4 M5 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9
-ENGINE_PICTURE_GRID = false
-ENGINE_PICTURE_DENSITY = true
 
 .PHONY: all signoff ci-layout check-floorplan check-floorplan-bad pictures
 all: engine-final
@@ -132,7 +123,7 @@ $(1)-report:
 	$$(foreach corner,$$(REPORT_CORNERS),$$($(1)_FLOW) CORNER=$$(corner) CORNERS= REPORT_STAGE=$$(REPORT_STAGE) \
 		run RUN_SCRIPT=$$(abspath flow/common/stage_report.tcl) RUN_LOG_NAME_STEM=8_report_$$(REPORT_STAGE)_$$(corner) &&) true
 
-.PHONY: $(1)-report $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
+.PHONY: $(1)-report $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views
 $(1)-synth: $$($(1)_STAMPS)/synth.done
 $(1)-floorplan: $$($(1)_STAMPS)/floorplan.done
 $(1)-place: $$($(1)_STAMPS)/place.done
@@ -142,14 +133,6 @@ $(1)-final: $$($(1)_STAMPS)/final.done
 $(1)-gds: $$($(1)_STAMPS)/gds.done
 $(1)-views: $$($(1)_STAMPS)/views.done
 
-# Picture of the level at a stage, placed unless PICTURE_STAGE names another
-$(1)-picture: $$($(1)_STAMPS)/place.done
-	mkdir -p $$(PICTURE_DIR)
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$($(1)_RESULTS)/$$(PICTURE_STAGE).def \
-		LEFS="$$($(2)_PICTURE_LEFS)" IMAGE=$$(PICTURE_DIR)/$(1)_$$(PICTURE_NAME).png WIDTH=$$($(2)_PICTURE_WIDTH) \
-		HIDE_LAYERS="$$($(2)_PICTURE_HIDE)" SHOW_GRID=$$($(2)_PICTURE_GRID) SHOW_ROUTING=$$(PICTURE_ROUTING) \
-		DENSITY_MAP=$$($(2)_PICTURE_DENSITY) \
-		$$(PICTURE_EXE) -gui -exit scripts/picture.tcl
 endef
 
 # Database to DEF, for the pictures and the checks
@@ -229,7 +212,29 @@ check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py head --def tests/cases/check_floorplan/bad_head.def \
 		--config $(head_CONFIG) $(addprefix --lef ,$(CHECK_LEFS))
 
-pictures: head-picture engine-picture
+# Cells by unit, clock trunk and congestion of both levels, drawn from the DEFs
+PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD), make handoff
+pictures: head-pictures engine-pictures
+.PHONY: head-pictures engine-pictures
+head-pictures: $(head_STAMPS)/final.done
+	$(PYTHON) scripts/layout_picture.py head --def $(head_RESULTS)/3_place.def $(addprefix --lef ,$(HEAD_PICTURE_LEFS)) \
+		--stage placed --width $(HEAD_PICTURE_WIDTH) --run "$(PICTURE_RUN)" --out $(PICTURE_DIR)/head_placed.png
+	$(PYTHON) scripts/layout_picture.py head --def $(head_RESULTS)/6_final.def $(addprefix --lef ,$(HEAD_PICTURE_LEFS)) \
+		--stage routed --width $(HEAD_PICTURE_WIDTH) --run "$(PICTURE_RUN)" --out $(PICTURE_DIR)/head_routed.png
+	$(PYTHON) scripts/congestion_map.py head --guide $(head_RESULTS)/route.guide \
+		--report $(head_WORK)/reports/asap7/head/base/congestion.rpt --def $(head_RESULTS)/3_place.def \
+		$(addprefix --lef ,$(HEAD_PICTURE_LEFS)) --width $(HEAD_PICTURE_WIDTH) --run "$(PICTURE_RUN)" \
+		--out $(PICTURE_DIR)/head_congestion.png
+engine-pictures: $(engine_STAMPS)/eco.done
+	$(PYTHON) scripts/layout_picture.py engine --def $(engine_RESULTS)/3_place.def $(addprefix --lef ,$(ENGINE_PICTURE_LEFS)) \
+		--stage placed --width $(ENGINE_PICTURE_WIDTH) --run "$(PICTURE_RUN)" --out $(PICTURE_DIR)/engine_placed.png
+	$(PYTHON) scripts/layout_picture.py engine --def $(ENGINE_ECO_RESULTS)/6_final.def \
+		$(addprefix --lef ,$(ENGINE_PICTURE_LEFS)) --stage routed --width $(ENGINE_PICTURE_WIDTH) --run "$(PICTURE_RUN)" \
+		--out $(PICTURE_DIR)/engine_routed.png
+	$(PYTHON) scripts/congestion_map.py engine --guide $(engine_RESULTS)/route.guide \
+		--report $(engine_WORK)/reports/asap7/engine/base/congestion.rpt --def $(engine_RESULTS)/3_place.def \
+		$(addprefix --lef ,$(ENGINE_PICTURE_LEFS)) --width $(ENGINE_PICTURE_WIDTH) --run "$(PICTURE_RUN)" \
+		--out $(PICTURE_DIR)/engine_congestion.png
 
 # Bump feed points of the engine's IR run, from its floorplan
 .PHONY: engine-sources
