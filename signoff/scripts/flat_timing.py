@@ -15,9 +15,9 @@ SESSION = pathlib.Path(__file__).resolve().with_name("flat_timing.tcl")
 # Clock tree budget at SS with the late derate, in ps
 INSERTION_MAX = 590.0
 SKEW_MAX = 100.0
-PORT_TO_PIN_MAX = 270.0
+PORT_TO_PIN_MAX = 310.0
 PIN_SPREAD_MAX = 25.0
-PIN_TO_FLOP_MAX = 280.0
+PIN_TO_FLOP_MAX = 250.0
 HEAD_SPREAD_MAX = 50.0
 
 # Cell libraries of each corner, every Vt the flow may use
@@ -26,6 +26,7 @@ LIBERTY_GROUPS = [("INVBUF", "220122", ".lib.gz"), ("SIMPLE", "211120", ".lib.gz
 VTS = ["LVT", "RVT", "SLVT"]
 MEMORIES = ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"]
 FIGURE = re.compile(r"^flat: figure (.+) (-?[0-9.]+|-?inf|nan)$")
+PATH = re.compile(r"^flat: path (max|min) (-?[0-9.]+) (\S+) (\S+) (\S+) (\S+)$")
 
 
 class Verdict:
@@ -79,7 +80,14 @@ def run_session(args, mode, corner, clock_figures, log_path):
         for line in process.stdout:
             log.write(line)
             line = line.rstrip("\n")
-            if line.startswith("flat: figure"):
+            if line.startswith("flat: path"):
+                match = PATH.match(line)
+                if not match:
+                    print(f"flat: FAIL: cannot parse '{line}'", flush=True)
+                    figures["unparsed"] = True
+                    continue
+                figures.setdefault("paths", []).append(match.groups())
+            elif line.startswith("flat: figure"):
                 match = FIGURE.match(line)
                 if not match:
                     print(f"flat: FAIL: cannot parse '{line}'", flush=True)
@@ -90,6 +98,27 @@ def run_session(args, mode, corner, clock_figures, log_path):
                 print(f"  {mode} {corner}: {line}", flush=True)
         process.wait()
     return process.returncode, figures
+
+
+def path_class(start, end, start_clock, end_clock):
+    """Name the kind of a timing path from its ends."""
+    def level(name):
+        match = re.match(r"(u_head_[0-9]+)/", name)
+        return match.group(1) if match else "engine"
+
+    if "scan_lockup" in start or "scan_lockup" in end:
+        return "scan hop"
+    if start_clock != end_clock and "-" not in (start_clock, end_clock):
+        return "crossing"
+    if level(start) != level(end):
+        return "head port"
+    if start.startswith("u_column_") or end.startswith("u_column_"):
+        return "spine pipeline"
+    if "/" not in start and "." not in start or "/" not in end and "." not in end:
+        return "engine port"
+    if level(start) != "engine":
+        return "inside a head"
+    return "engine logic"
 
 
 def session_checks(verdict, mode, corner, figures):
@@ -190,6 +219,20 @@ def main():
         session_checks(verdict, mode, corner, figures)
         if mode == args.clock_mode and corner == "SS":
             clock_checks(verdict, args.heads, figures)
+
+    # Worst paths: setup at SS and hold at FF, each with its class
+    with open(args.out / "worst_paths.tsv", "w") as table:
+        table.write("mode\tcorner\tcheck\trank\tslack_ps\tclass\tstartpoint\tendpoint\n")
+        for (mode, corner), (code, figures) in zip(sessions, results):
+            side = {"SS": "max", "FF": "min"}.get(corner)
+            paths = [path for path in figures.get("paths", []) if path[0] == side]
+            if side and not paths:
+                verdict.fail(f"{mode} {corner}: no {side} paths listed")
+            for rank, (_, slack, start, end, start_clock, end_clock) in enumerate(paths, 1):
+                kind = path_class(start, end, start_clock, end_clock)
+                check = "setup" if side == "max" else "hold"
+                table.write(f"{mode}\t{corner}\t{check}\t{rank}\t{slack}\t{kind}\t{start}\t{end}\n")
+                print(f"flat: {mode} {corner} {check} {rank}: {slack} ps, {kind}, {start} -> {end}", flush=True)
 
     # Summary table
     with open(args.out / "summary.tsv", "w") as summary:

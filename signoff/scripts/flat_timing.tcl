@@ -212,6 +212,26 @@ figure setup_tns_ps [total_negative_slack -max]
 figure hold_wns_ps [worst_slack -min]
 report_checks -path_delay max -digits 1 -format full_clock_expanded
 report_checks -path_delay min -digits 1 -format full_clock_expanded
+
+# List the ten worst ends of each side
+proc clock_name {clock} {
+  if {$clock eq "" || $clock eq "NULL"} {
+    return "-"
+  }
+  return [get_name $clock]
+}
+foreach side {max min} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 10 -sort_by_slack]
+  foreach path [lrange $ends 0 9] {
+    set slack [get_property $path slack]
+    if {![finite $slack]} {
+      continue
+    }
+    puts [format "flat: path %s %.1f %s %s %s %s" $side $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]]
+  }
+}
 progress "slack reported"
 
 if {!$clock_figures} {
