@@ -1209,6 +1209,10 @@ wide needs, and M8 stays under its 2.0 maximum width. The first grid
 (1.6 wide on both, eight bump rows) read 3.9% in the project's grid check
 (record *Engine power grid*).
 
+How the power-virus window is chosen, how each head's current enters the
+engine's grid, the SRAM figures used and the drops of both levels added up
+are given in *IORA-MLA power and IR drop*.
+
 Scan chains
 ~~~~~~~~~~~
 

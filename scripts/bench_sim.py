@@ -20,6 +20,9 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", default="build/bench_sim")
     parser.add_argument("--only", nargs="*", help="runs whose plusargs contain one of these words")
+    parser.add_argument("--define", nargs="*", default=[], help="macros defined for the bench, such as VIRUS_CENSUS")
+    parser.add_argument("--plusargs", nargs="*", default=[],
+                        help="plusargs put ahead of every selected run's own, so that they take precedence")
     args = parser.parse_args()
 
     # Collect the sources, the memory models and the kit's cells
@@ -46,13 +49,14 @@ def main():
         log = out / f"run{number}.log"
         start = time.time()
         command = [str(ROOT / "tools/simulate.sh"), str(listing), design["bench"]["top"],
-                   *plusargs.split(), f"+period_ns={period}"]
+                   *[f"+define+{name}" for name in args.define], *args.plusargs, *plusargs.split(),
+                   f"+period_ns={period}"]
         with open(log, "w") as stream:
             done = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
         lines = [line for line in log.read_text(errors="replace").splitlines() if line.strip()]
         passed = done.returncode == 0 and any(line.startswith("BENCH PASS") for line in lines[-5:])
         verdict = "pass" if passed else "FAIL"
-        print(f"bench_sim: {plusargs}: {verdict} in {time.time() - start:.1f} s ({log.relative_to(ROOT)})", flush=True)
+        print(f"bench_sim: {' '.join([*args.plusargs, plusargs])}: {verdict} in {time.time() - start:.1f} s ({log.relative_to(ROOT)})", flush=True)
         if not passed:
             failed.append(plusargs)
     print(f"{len(runs) - len(failed)} passed, {len(failed)} failed")

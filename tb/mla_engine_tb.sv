@@ -1055,6 +1055,183 @@ module mla_engine_tb;
     end
   endtask
 
+`ifdef VIRUS_CENSUS
+  // Power-virus census of the workload run. It probes each head's phase,
+  // expansion, probabilities and broadcast pins, which the sign-off's bench
+  // may not reach, so it is built only with +define+VIRUS_CENSUS.
+  localparam int CensusDepth = 4096;
+  real census_ns [CensusDepth];
+  logic [1:0] census_phase [Heads][CensusDepth];
+  bit census_expanding [Heads][CensusDepth];
+  bit census_diagonal [Heads][CensusDepth];
+  int census_probabilities [Heads][CensusDepth];
+  int census_zeros [Heads][CensusDepth];
+  int census_flips [Heads][CensusDepth];
+  logic [255:0] census_data [Heads][CensusDepth];
+  logic [255:0] census_previous [Heads];
+  int census_count = 0;
+
+`define CENSUS_HEAD(k) \
+      census_phase[k][census_count] = dut.u_head_``k``.act_phase; \
+      census_expanding[k][census_count] = dut.u_head_``k``.exp_busy; \
+      census_diagonal[k][census_count] = dut.u_head_``k``.pair_diagonal_att; \
+      census_probabilities[k][census_count] = 0; \
+      census_zeros[k][census_count] = 0; \
+      if (dut.u_head_``k``.att_valid && dut.u_head_``k``.att_pv) begin \
+        for (int p = 0; p < $bits(dut.u_head_``k``.p_head) / 8; p++) begin \
+          census_probabilities[k][census_count]++; \
+          if (dut.u_head_``k``.p_head[8*p +: 8] == 8'd0) begin \
+            census_zeros[k][census_count]++; \
+          end \
+        end \
+      end \
+      census_data[k][census_count] = dut.u_head_``k``.bc_data; \
+      census_flips[k][census_count] = $countones(dut.u_head_``k``.bc_data ^ census_previous[k]); \
+      census_previous[k] = dut.u_head_``k``.bc_data;
+
+  // Sample every head in mid-cycle once the virus tile is released
+  always @(negedge clk) begin
+    if (hold_release[1] && census_count < CensusDepth) begin
+      census_ns[census_count] = clk_edge_ns;
+      `CENSUS_HEAD(0)
+      `CENSUS_HEAD(1)
+      `CENSUS_HEAD(2)
+      `CENSUS_HEAD(3)
+      `CENSUS_HEAD(4)
+      `CENSUS_HEAD(5)
+      `CENSUS_HEAD(6)
+      `CENSUS_HEAD(7)
+      census_count++;
+    end
+  end
+
+`undef CENSUS_HEAD
+
+  function automatic byte census_letter(input logic [1:0] phase, input bit expanding);
+    byte letter;
+    case (phase)
+      PhaseQk: letter = "q";
+      PhaseSoftmax: letter = "s";
+      PhasePv: letter = "p";
+      default: letter = ".";
+    endcase
+    return expanding && letter != "." ? letter - 8'd32 : (expanding ? "e" : letter);
+  endfunction
+
+  task automatic census_virus_window();
+    int first_beat;
+    int run_first;
+    int run_length;
+    int best_first;
+    int best_length;
+    int port_first;
+    real start_ns;
+    logic [255:0] first_data;
+    first_beat = hold_beat[1];
+    if (first_beat < 0 || census_count == 0) begin
+      fail("virus census: no virus tile was released");
+      return;
+    end
+
+    // find the window as the workload analysis does
+    run_first = 0;
+    run_length = 1;
+    best_first = 0;
+    best_length = 1;
+    for (int b = 1; b < LatentBeats; b++) begin
+      if ($rtoi((beat_ns[first_beat + b] - beat_ns[first_beat + b - 1]) / period_ns + 0.5) == 1) begin
+        run_length++;
+      end else begin
+        run_first = b;
+        run_length = 1;
+      end
+      if (run_length > best_length) begin
+        best_first = run_first;
+        best_length = run_length;
+      end
+    end
+    start_ns = beat_ns[first_beat + best_first];
+    first_data = in_mem[first_beat + best_first][255:0];
+
+    // find the window's first cycle at the port
+    port_first = -1;
+    for (int i = 0; i < census_count && port_first < 0; i++) begin
+      if (census_ns[i] >= start_ns - period_ns / 2) begin
+        port_first = i;
+      end
+    end
+    if (port_first < 0) begin
+      fail("virus census: the window lies outside the sampled cycles");
+      return;
+    end
+    progress($sformatf("virus census: window %0.3f to %0.3f ns at the port, %0d cycles",
+                       start_ns, beat_ns[first_beat + best_first + best_length - 1], best_length));
+
+    // count each head's cycles in the window, from the window's first beat on its pins
+    for (int h = 0; h < Heads; h++) begin
+      int head_first;
+      int attending;
+      int expanding;
+      int diagonal;
+      int probabilities;
+      int zeros;
+      int changed;
+      int flips;
+      string phases;
+      attending = 0;
+      expanding = 0;
+      diagonal = 0;
+      probabilities = 0;
+      zeros = 0;
+      changed = 0;
+      flips = 0;
+      phases = "";
+      head_first = -1;
+      for (int i = port_first; i < census_count && head_first < 0; i++) begin
+        if (census_data[h][i] == first_data) begin
+          head_first = i;
+        end
+      end
+      if (head_first < 0 || head_first + best_length > census_count) begin
+        fail($sformatf("virus census: the window's beats were not seen on the broadcast pins of head %0d", h));
+        continue;
+      end
+      for (int i = head_first; i < head_first + best_length; i++) begin
+        attending += census_phase[h][i] != PhaseIdle;
+        expanding += census_expanding[h][i];
+        diagonal += census_diagonal[h][i];
+        probabilities += census_probabilities[h][i];
+        zeros += census_zeros[h][i];
+        if (i > head_first) begin
+          changed += census_flips[h][i] != 0;
+          flips += census_flips[h][i];
+        end
+        phases = {phases, string'(census_letter(census_phase[h][i], census_expanding[h][i]))};
+      end
+      $display("virus census head %0d: %0d cycles from %0d cycles after the port, attending %0d (a diagonal pair in %0d), expanding %0d, probabilities %0d of which %0d zero (%0.2f%%), broadcast changed in %0d of %0d cycles, %0.1f bits a cycle",
+               h, best_length, head_first - port_first, attending, diagonal, expanding, probabilities, zeros,
+               100.0 * zeros / (probabilities > 0 ? probabilities : 1), changed, best_length - 1,
+               real'(flips) / real'(best_length - 1));
+      $display("virus census head %0d phases: %s", h, phases);
+
+      // Fail a head that is not attending, expanding and toggling throughout
+      if (attending != best_length) begin
+        fail($sformatf("virus census: head %0d attends in %0d of %0d cycles", h, attending, best_length));
+      end
+      if (expanding != best_length) begin
+        fail($sformatf("virus census: head %0d expands in %0d of %0d cycles", h, expanding, best_length));
+      end
+      if (probabilities == 0 || zeros != 0) begin
+        fail($sformatf("virus census: head %0d has %0d zero probabilities of %0d", h, zeros, probabilities));
+      end
+      if (changed != best_length - 1) begin
+        fail($sformatf("virus census: head %0d broadcast changed in %0d of %0d cycles", h, changed, best_length - 1));
+      end
+    end
+    progress("virus census: phases q QK^T, s softmax, p PV, . idle, capital while the next tile expands, e expanding alone");
+  endtask
+`endif
+
   // latent tile rate
   function automatic int pace_of(input logic [2:0] kind);
     case (kind)
@@ -1179,6 +1356,9 @@ module mla_engine_tb;
     run_job();
     finish_job(tiles);
     report_workload();
+`ifdef VIRUS_CENSUS
+    census_virus_window();
+`endif
     check_latent_rate();
   endtask
 

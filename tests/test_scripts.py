@@ -147,3 +147,33 @@ def test_macro_pins_missing_list(tmp_path):
     code, output = run_macro_pins(tmp_path / "none.txt")
     assert code == 1
     assert "no file" in output
+
+
+# IR drop table of both levels
+def run_ir_table(head):
+    case = CASES / "ir_table"
+    command = [sys.executable, str(ROOT / "scripts/ir_table.py"), "--figures", str(case / "head/report.json"),
+               "--window", "virus", str(case / head), str(case / "engine"), str(case / "grid")]
+    print("running", " ".join(command), flush=True)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=60)
+    print(result.stdout)
+    print(result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_ir_table_within_limit():
+    code, output = run_ir_table("head")
+    assert code == 0
+    assert "ir table: PASS: worst 12.87 mV at 1.25 x, virus window, VSS" in output
+
+
+def test_ir_table_hot_head():
+    code, output = run_ir_table("head_hot")
+    assert code != 0
+    assert "ir table: FAIL: worst 20.50 mV at 1.25 x, virus window, VSS" in output
+
+
+def test_ir_table_missing_report():
+    code, output = run_ir_table("none")
+    assert code != 0
+    assert "ir table: FAIL: no report" in output

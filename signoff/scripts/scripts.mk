@@ -44,21 +44,52 @@ grid-drop:
 		$$($(PYTHON) -c "import json,sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(ENGINE_POWER_REPORT)) \
 		$(GRID_DROP_ARGS)
 
-# IR maps of both levels into runs/: the head's from its sign-off run, the
-# engine's from the grid check's node drops, red at each level's share
-HEAD_IR_DIR ?= $(BUILD)/signoff/head/ir
-.PHONY: ir-maps
+# IR maps of both levels into runs/, red at each level's share: the head's
+# from its sign-off run (every cell pin, fed at the M7 crossings), the
+# engine's from the grid check's nodes on M7 to M9 and the heads' feed vias,
+# with the spine's cells from the engine's sign-off run. IR_RUN names the
+# commit and command of those sign-off runs.
+HEAD_IR_RUN ?= $(BUILD)/signoff/head
+ENGINE_IR_RUN ?= $(BUILD)/signoff/engine
+IR_GRID_NODES ?= $(BUILD)/scripts/grid_drop
+IR_RUN ?= commit $$(git rev-parse --short HEAD)
+.PHONY: ir-maps ir-table
 ir-maps:
 	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/grid_drop.py --engine-mw \
 		$$($(PYTHON) -c "import json,sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(ENGINE_POWER_REPORT)) \
-		$(GRID_DROP_ARGS) --nodes-out $(BUILD)/scripts/grid_drop
+		--head-report $(HEAD_IR_RUN)/report.json $(GRID_DROP_ARGS) --nodes-out $(IR_GRID_NODES)
 	for net in VDD VSS; do \
 		supply=$$( [ $$net = VDD ] && echo 0.63 || echo 0 ); \
-		$(PYTHON) scripts/ir_map.py $(HEAD_IR_DIR)/$$net.voltage.csv --supply $$supply --width 197.64 --height 197.64 \
-			--scale-mv 6.3 --pixels 300 --out runs/ir_head_$$net.png || exit 1; \
-		$(PYTHON) scripts/ir_map.py $(BUILD)/scripts/grid_drop/$$net.drop.csv --supply 0 --width 861.84 --height 437.4 \
-			--scale-mv 8.82 --pixels 290 --out runs/ir_engine_$$net.png || exit 1; \
+		$(PYTHON) scripts/ir_map.py $(HEAD_IR_RUN)/ir/$$net.voltage.csv@$$supply \
+			--width 197.64 --height 197.64 --scale-mv 6.3 --pixels 198 --zoom 2 \
+			--title "head $$net static IR drop, every cell pin, fed at the engine's M7 crossings" \
+			--report $(HEAD_IR_RUN)/report.json \
+			--line "run: $(IR_RUN), signoff run signoff/head.toml" \
+			--line "map: make ir-maps (scripts/ir_map.py), grey where no pin lies (memories)" \
+			--out runs/ir_head_$$net.png || exit 1; \
+		$(PYTHON) scripts/ir_map.py $(IR_GRID_NODES)/$$net.drop.csv@0 $(ENGINE_IR_RUN)/ir/$$net.voltage.csv@$$supply \
+			--skip u_head_ --width 861.84 --height 437.4 --scale-mv 8.82 --pixels 431 --zoom 2 \
+			--title "engine $$net static IR drop, bumps to the heads' feed vias and the spine's cells" \
+			--report $(ENGINE_IR_RUN)/report.json \
+			--line "runs: $(IR_RUN), signoff run signoff/engine.toml (spine cells)," \
+			--line "and make grid-drop (M7 to M9 and the feed vias, each head at its own run's power)" \
+			--line "map: make ir-maps (scripts/ir_map.py), grey where no node lies" \
+			--out runs/ir_engine_$$net.png || exit 1; \
 	done
+
+# Drops of both levels added up for the virus and the QK^T windows, each
+# window with its own sign-off runs and grid check nodes
+IR_TABLE_ARGS ?= --window virus $(HEAD_IR_RUN) $(ENGINE_IR_RUN) $(IR_GRID_NODES)
+ir-table:
+	$(PYTHON) scripts/ir_table.py --figures $(HEAD_IR_RUN)/report.json $(IR_TABLE_ARGS)
+
+# Power-virus census of the workload run: each head's phase, expansion,
+# zero probabilities and broadcast changes in the virus window, from a
+# build of the bench that may probe inside the heads
+VIRUS_CENSUS_ARGS ?=
+.PHONY: virus-census
+virus-census:
+	$(PYTHON) scripts/bench_sim.py --only test=workload --define VIRUS_CENSUS --out $(BUILD)/virus_census $(VIRUS_CENSUS_ARGS)
 
 # Every script, each run to its end
 # The engine's DRC markers of M4.W.3 and V4.M4.EN.1, each on a memory's

@@ -1,0 +1,185 @@
+IORA-MLA power and IR drop
+==========================
+
+The engine draws about 0.8 W at SS, 0.63 V and 900 MHz, and nearly all of
+it in the eight heads. The twelve SRAMs of a head draw about 82 mW of its
+98 mW. Static IR drop is held to 3% of 0.63 V per rail at 1.25
+times the power-virus power. The drops of the two levels add, so the
+limit is shared out: 1.0% for the head, from the engine's M7 crossings on
+its M6 pins to its cells, and 1.4% for the engine, from the bumps to the
+heads' pins and to the spine's cells. At the power that sign-off measures
+the two shares together are 2.4%, since static drop is linear in current
+and 2.4 times 1.25 is 3.
+
+Power virus
+-----------
+
+The specification defines the power virus as all eight heads attending on
+dense random operands, with no zero probabilities, while the next tile
+expands and the latent broadcast toggles every cycle. The power of both
+levels is analysed over a window of the testbench's sustained workload run
+(``+test=workload +case=tests/cases/workload``), on the final netlist with
+its extracted parasitics.
+
+The run holds one latent tile back and releases it when ``STATUS.phase``
+shows PV and PAIRS (the pairs whose expansion every head has finished)
+reaches a count. The tile then streams at one beat a cycle. The window is
+the longest run of that tile's beats in consecutive cycles, at least 100
+cycles, and the run prints its first and last beat as ``FIGURE
+virus_start_ns`` and ``FIGURE virus_end_ns``. The power check of each level
+counts the activity between those two times. A second window, ``qk``,
+holds another tile until ``STATUS.phase`` shows QK^T, and the head's run on
+it (``-D window=qk``) shows whether the score phase draws more than the PV
+phase.
+
+You can check what the heads do in a window with the virus census, a build
+of the same bench that probes each head's phase, expansion, probabilities
+and broadcast pins (``make virus-census``). It prints one line a head and
+the phase of every cycle, and fails the run unless every head attends and
+expands in every cycle of the window, no probability that reaches the
+lanes is zero, and the broadcast pins change in every cycle. The sign-off's
+own bench may not reach inside the design, so the census stays out of it.
+Add plusargs for other windows, for example
+``make virus-census VIRUS_CENSUS_ARGS="--plusargs +virus_pairs=5"``.
+
+The census shows that the window of the signed-off runs falls short of the
+definition (record *Power-virus IR drop*). With four pairs expanded, the
+heads attend pair 3, the diagonal pair of query tile 2, whose causal mask
+gives zero probabilities. The next expansion runs and the broadcast
+changes in every cycle. Holding the tile for five pairs gives the
+off-diagonal pair 4 with no zero probability, but the last expansion then
+waits for the tile that streams. A job of three query tiles has no pair
+that can hold all three, because the query beats of a query tile follow
+its diagonal latent tile in the stream. A job of four or more query tiles
+has such pairs. In the eight-tile case (``tests/cases/long``), holding
+latent tile 6 until PV with five pairs expanded gives a window of 128
+cycles on pair 4 that passes the census at every head. The power of both
+levels has not yet been analysed on it.
+
+Feeding the heads
+-----------------
+
+Each head's grid has M1 and M2 rails, M5 straps and M6 straps, and the M6
+straps are its supply pins. The engine lays M7 straps across every head at
+the same offsets from the head's origin, and V6 vias join them to the
+head's M6 pins wherever they cross. These feed vias are the only way a
+head's current enters the engine's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Fed at
+     - Head current
+   * - head sign-off (``signoff/head.toml``)
+     - 1,092 VDD and 1,072 VSS points on the head's M6 pins, where the
+       engine's M7 straps cross them, held at the ideal supply
+     - every cell and SRAM pin of the head
+   * - engine sign-off (``signoff/engine.toml``)
+     - 308 VDD and 304 VSS points on M9 under the bumps
+     - each head as one node near its centre, at its own run's power
+   * - engine grid check (``make grid-drop``)
+     - the same bump points
+     - each head's power spread evenly over its 1,145 VDD and 1,072 VSS
+       feed vias
+
+The engine's sign-off draws each head as a single node, so its worst drop
+sits on those nodes and is not the drop that the layout has. The grid
+check solves the engine's M7, M8 and M9 straps and the vias between them
+from the routed DEF, with the sign-off's sheet and cut resistances, and
+gives the drop at every feed via. The engine's share is the larger of the
+grid check's worst feed via and the sign-off's worst spine cell.
+
+SRAM power
+----------
+
+The SRAMs have abstract models, so their power is an estimate. Each one
+draws the specification's figure for full access at 900 MHz on top of
+what its Liberty view states (about 2.55 mW of clock and leakage), whether
+it is accessed in the window or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Stated (mW)
+     - Liberty (mW)
+     - Used (mW)
+     - In a head
+   * - 256x128 (``fakeram_256x128``)
+     - 5.5
+     - 2.55
+     - 8.05
+     - 6
+   * - 256x64 (``fakeram_256x64``)
+     - 3.5
+     - 2.55
+     - 6.05
+     - 4
+   * - 128x64 (``fakeram7_128x64``)
+     - 2.0
+     - 2.55
+     - 4.55
+     - 2
+
+A head's SRAMs draw 81.8 mW in the virus window, and its logic 16.4 mW.
+
+Figures
+-------
+
+The figures below come from the whole sign-off runs of the final layout
+(commit d6bbc6b, ``signoff run signoff/head.toml -j 8`` and ``signoff run
+signoff/engine.toml -j 6``), the head's run on the QK^T window (``signoff
+run signoff/head.toml --only power,ir -D window=qk``, on the same
+netlist), an engine run on the QK^T window from a copy of the engine's
+configuration with that window and the head's QK^T power, and the grid
+check (``make grid-drop``). The record *Power-virus IR drop* has the whole
+table, drawn by ``make ir-table``, and the maps, drawn by ``make
+ir-maps``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Head
+     - Engine
+     - Worst sum to a head's cells
+     - At 1.25 times
+   * - virus, 163,367.551 to 163,508.648 ns
+     - 98.18 mW
+     - 797.89 mW
+     - 10.24 mV (1.63%, VSS)
+     - 12.81 mV (2.03%)
+   * - QK^T, 85,667.544 to 85,808.641 ns
+     - 99.29 mW
+     - 806.78 mW
+     - 10.32 mV (1.64%, VSS)
+     - 12.90 mV (2.05%)
+
+The limit is 18.9 mV (3%). The QK^T window binds, by 0.09 mV, because the heads
+draw 1.1% more in it. The spine's own cells draw 12.5 mW in either
+window.
+
+What could change the result
+----------------------------
+
+* A window that meets the definition. The signed-off window attends a
+  diagonal pair, and about nine in ten of the probabilities that reach the
+  lanes in it are zero, so their lanes are gated. A head's logic draws
+  16.4 mW of its 98.2 mW, and the QK^T window, with no gating on
+  probabilities, draws 1.1% more. The worst sum at 1.25 times stays under
+  3% unless the power rises by more than 46%.
+* The SRAM figures. They rest on the specification's estimates and on
+  abstract views. The SRAMs are 83% of a head's power, so the drop follows
+  them almost one for one.
+* How a head's current is spread over its feed vias. The grid check
+  spreads it evenly, while a head draws most of it under its SRAM columns
+  and lane array. The head's own run has that spread, but it holds the
+  feed points at the ideal supply.
+* The head's activity. The head's run simulates head 0, and every head is
+  counted at its power. The heads run in step, but their data differ.
+* Adding the worst drops. The sum adds the worst head node to the worst
+  feed via, wherever each lies, which overstates the drop.
+* What static analysis leaves out: glitch power, since the activity comes
+  from a run without cell delays, and dynamic droop, which has not been
+  analysed.
