@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", default="build/bench_sim")
     parser.add_argument("--only", nargs="*", help="runs whose plusargs contain one of these words")
+    parser.add_argument("--skip", nargs="*", default=[], help="runs whose plusargs contain one of these words are left out")
     parser.add_argument("--define", nargs="*", default=[], help="macros defined for the bench, such as VIRUS_CENSUS")
     parser.add_argument("--plusargs", nargs="*", default=[],
                         help="plusargs put ahead of every selected run's own, so that they take precedence")
@@ -41,6 +42,7 @@ def main():
     runs = design["bench"]["plusargs"]
     if args.only:
         runs = [run for run in runs if any(word in run for word in args.only)]
+    runs = [run for run in runs if not any(word in run for word in args.skip)]
     if not runs:
         print("bench_sim: no run selected")
         return 1
