@@ -220,19 +220,26 @@ def main():
         if mode == args.clock_mode and corner == "SS":
             clock_checks(verdict, args.heads, figures)
 
-    # Worst paths: setup at SS and hold at FF, each with its class
+    # Worst paths: setup at SS and hold at FF, each with its class, the ten
+    # worst of all and the ten worst that leave or avoid the heads
     with open(args.out / "worst_paths.tsv", "w") as table:
-        table.write("mode\tcorner\tcheck\trank\tslack_ps\tclass\tstartpoint\tendpoint\n")
+        table.write("mode\tcorner\tcheck\tlist\trank\tslack_ps\tclass\tstartpoint\tendpoint\n")
         for (mode, corner), (code, figures) in zip(sessions, results):
             side = {"SS": "max", "FF": "min"}.get(corner)
-            paths = [path for path in figures.get("paths", []) if path[0] == side]
-            if side and not paths:
+            if not side:
+                continue
+            check = "setup" if side == "max" else "hold"
+            paths = [(*path[1:], path_class(*path[2:])) for path in figures.get("paths", []) if path[0] == side]
+            if not paths:
                 verdict.fail(f"{mode} {corner}: no {side} paths listed")
-            for rank, (_, slack, start, end, start_clock, end_clock) in enumerate(paths, 1):
-                kind = path_class(start, end, start_clock, end_clock)
-                check = "setup" if side == "max" else "hold"
-                table.write(f"{mode}\t{corner}\t{check}\t{rank}\t{slack}\t{kind}\t{start}\t{end}\n")
-                print(f"flat: {mode} {corner} {check} {rank}: {slack} ps, {kind}, {start} -> {end}", flush=True)
+            lists = {"all": paths[:10], "outside heads": [path for path in paths if path[-1] != "inside a head"][:10]}
+            if len(lists["outside heads"]) < 10:
+                verdict.fail(f"{mode} {corner}: fewer than ten {check} paths outside the heads listed")
+            for name, chosen in lists.items():
+                for rank, (slack, start, end, _, _, kind) in enumerate(chosen, 1):
+                    table.write(f"{mode}\t{corner}\t{check}\t{name}\t{rank}\t{slack}\t{kind}\t{start}\t{end}\n")
+                    print(f"flat: {mode} {corner} {check} {name} {rank}: {slack} ps, {kind}, {start} -> {end}",
+                          flush=True)
 
     # Summary table
     with open(args.out / "summary.tsv", "w") as summary:

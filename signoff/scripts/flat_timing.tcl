@@ -213,7 +213,7 @@ figure hold_wns_ps [worst_slack -min]
 report_checks -path_delay max -digits 1 -format full_clock_expanded
 report_checks -path_delay min -digits 1 -format full_clock_expanded
 
-# List the ten worst ends of each side
+# List the worst ends of each side, enough to find ten outside the heads
 proc clock_name {clock} {
   if {$clock eq "" || $clock eq "NULL"} {
     return "-"
@@ -221,8 +221,8 @@ proc clock_name {clock} {
   return [get_name $clock]
 }
 foreach side {max min} {
-  set ends [find_timing_paths -path_delay $side -group_path_count 10 -sort_by_slack]
-  foreach path [lrange $ends 0 9] {
+  set ends [find_timing_paths -path_delay $side -group_path_count 400 -sort_by_slack]
+  foreach path [lrange $ends 0 399] {
     set slack [get_property $path slack]
     if {![finite $slack]} {
       continue
