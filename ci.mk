@@ -15,9 +15,15 @@ test:
 # Every bench run in the four-state simulator, which also checks the RTL's
 # concurrent assertions. The engine's eight-tile sparse run would add about
 # 14 minutes here, so CI takes the head's two-tile sparse run in its place.
+# Then the power-virus run outside the bench's list, and the same run with
+# its tile released one pair early, which must fail.
+VIRUS_RUN = +test=virus +case=tests/cases/virus
 bench-sim:
 	$(PYTHON) scripts/bench_sim.py --skip long_sparse --out $(BUILD)/bench_sim
 	$(PYTHON) scripts/bench_sim.py --design designs/head.json --only test=sparse --out $(BUILD)/bench_sim_head
+	$(PYTHON) scripts/bench_sim.py --run "$(VIRUS_RUN)" --out $(BUILD)/bench_sim_virus
+	! $(PYTHON) scripts/bench_sim.py --run "$(VIRUS_RUN)" --plusargs +virus_pairs=4 --out $(BUILD)/bench_sim_virus_early
+	grep "the heads attend pair 3, which is no off-diagonal pair" $(BUILD)/bench_sim_virus_early/run0.log
 
 # Lock, design, bench, coverage and mutants at both levels
 ci-function:

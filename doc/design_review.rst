@@ -49,7 +49,8 @@ First review
      - serious
      - The virus is a window of at least 100 cycles of an off-diagonal
        pair with a latent tile streaming and dense nonzero probabilities.
-     - ``workload`` prints the window; power and IR of both levels use it.
+     - ``virus`` prints the window and fails when the ports show it short
+       of the definition, and the virus census checks every head in it.
    * - DR-5
      - At 24 lanes a pair takes 7% more than the scaled goal.
      - serious

@@ -167,9 +167,9 @@ Reference model
 The reference model is ``model/mla_model.py``, in Python with NumPy. It has
 one function for each step above, and it carries FP32 values as bit
 patterns and rounds them with integer arithmetic. ``python3
-model/gen_cases.py`` writes the five test cases in ``tests/cases/``
-(``workload``, ``short``, ``one_tile``, ``sparse`` and the eight-tile
-``long_sparse``) from fixed seeds in about 12 s. For the dense cases it draws latent bytes and nonzero FP4
+model/gen_cases.py`` writes the six test cases in ``tests/cases/``
+(``workload``, ``short``, ``one_tile``, ``sparse``, the eight-tile
+``long_sparse`` and the four-tile ``virus``) from fixed seeds in about 15 s. For the dense cases it draws latent bytes and nonzero FP4
 weights uniformly, and real queries from a normal distribution scaled so
 that the natural logit q.k/8 has a standard deviation of 0.5. The queries
 are then prescaled by log2(e)/8 and quantized with the requantizer's rule.

@@ -51,10 +51,17 @@ off-diagonal pair 4 with no zero probability, but the last expansion then
 waits for the tile that streams. A job of three query tiles has no pair
 that can hold all three, because the query beats of a query tile follow
 its diagonal latent tile in the stream. A job of four or more query tiles
-has such pairs. In the eight-tile case (``tests/cases/long``), holding
-latent tile 6 until PV with five pairs expanded gives a window of 128
-cycles on pair 4 that passes the census at every head. The power of both
-levels has not yet been analysed on it.
+has such pairs.
+
+The testbench's virus run (``+test=virus +case=tests/cases/virus``) takes
+the shortest of them. It runs a job of four query tiles, holds latent
+tile 6 until PV with five pairs expanded, and ends once that tile is in.
+Its window of 128 cycles, from 202,055.904 to 202,197.001 ns, lies in pair
+4 and passes the census at every head (record *Power-virus IR drop*,
+section Virus run). The run fails by itself when what
+the ports show falls short of the definition (*Engine testbench*, section
+Power-virus run). The power of both levels has not yet been analysed on
+it.
 
 Feeding the heads
 -----------------

@@ -158,6 +158,7 @@ CASES = [
     ("one_tile", lambda: dense_case(3, 1), False, 0.0, ()),
     ("sparse", lambda: sparse_case(4, 2), False, 0.5, (1,)),
     ("long_sparse", lambda: sparse_case(6, 8), False, 0.5, (1,)),
+    ("virus", lambda: dense_case(7, 4), True, 0.0, ()),
 ]
 
 

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--out", default="build/bench_sim")
     parser.add_argument("--only", nargs="*", help="runs whose plusargs contain one of these words")
     parser.add_argument("--skip", nargs="*", default=[], help="runs whose plusargs contain one of these words are left out")
+    parser.add_argument("--run", action="append", default=[],
+                        help="plusargs of a run outside the design's list, run in place of the list")
     parser.add_argument("--define", nargs="*", default=[], help="macros defined for the bench, such as VIRUS_CENSUS")
     parser.add_argument("--plusargs", nargs="*", default=[],
                         help="plusargs put ahead of every selected run's own, so that they take precedence")
@@ -39,7 +41,7 @@ def main():
 
     # Run each entry, as the sign-off bench does, with the core period last
     period = design["clocks"][0]["period_ns"]
-    runs = design["bench"]["plusargs"]
+    runs = args.run or design["bench"]["plusargs"]
     if args.only:
         runs = [run for run in runs if any(word in run for word in args.only)]
     runs = [run for run in runs if not any(word in run for word in args.skip)]

@@ -1362,6 +1362,201 @@ module mla_engine_tb;
     check_latent_rate();
   endtask
 
+  // pairs of query tile i run from pairs_of(i), its diagonal pair, to pairs_of(i + 1) - 1
+  function automatic bit pair_diagonal(input int pair);
+    for (int i = 0; pairs_of(i) <= pair; i++) begin
+      if (pairs_of(i) == pair) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // test: virus
+  // Latent tile 6, the diagonal tile of query tile 3, follows the tile of
+  // pair 5 with no query beat between them. Held until PV with five pairs
+  // expanded, it streams while the heads attend pair 4, the off-diagonal
+  // pair (2, 0), and expand pair 5. The run ends after that tile.
+  task automatic test_virus();
+    int latent_tiles;
+    int virus_tile;
+    int last_beat;
+    int polls;
+    int seen [4];
+    real moved_ns;
+    logic [1:0] phase_after;
+    logic [31:0] pairs_after;
+    int pairs_seen;
+    int attended;
+    int drained;
+    int run_first;
+    int run_length;
+    int best_first;
+    int best_length;
+    int cycles;
+    int toggles;
+    int flipped;
+    int in_pv;
+    load_case();
+
+    // find the held tile
+    virus_tile = 6;
+    hold_pairs[1] = 5;
+    void'($value$plusargs("virus_tile=%d", virus_tile));
+    void'($value$plusargs("virus_pairs=%d", hold_pairs[1]));
+    latent_tiles = 0;
+    for (int i = n_load; i < n_load + n_stream; i++) begin
+      if (in_mem[i][270:268] == KindLatent && in_mem[i][264:256] == 9'd0) begin
+        if (latent_tiles == virus_tile && latent_tiles > 0) begin
+          hold_beat[1] = i;
+        end
+        latent_tiles++;
+      end
+    end
+    if (hold_beat[1] < 0) begin
+      fail($sformatf("virus: the job of %0d query tiles has no latent tile %0d to hold", tiles, virus_tile));
+      finish_run();
+    end
+    if ((case_flags & 1) == 0) begin
+      fail($sformatf("virus: case %s has zero probabilities or no off-diagonal pair (flags %0d)", case_dir, case_flags));
+      finish_run();
+    end
+    progress($sformatf("virus: holding latent tile %0d until PV with %0d pairs done", virus_tile, hold_pairs[1]));
+
+    init_run(1'b0);
+    load_weights();
+    start_job(tiles);
+
+    // stream the job until the held tile is in, polling STATUS
+    out_index = 0;
+    out_mismatches = 0;
+    out_expected = n_out;
+    last_beat = hold_beat[1] + LatentBeats - 1;
+    stream_start(n_load, n_load + n_stream);
+    polls = 0;
+    seen = '{-1, -1, -1, -1};
+    moved_ns = $realtime;
+    while (stream_next <= last_beat && !ahb_hung) begin
+      read_status();
+      polls++;
+      if (hold_waiting[1] && !hold_release[1]) begin
+        read_pairs();
+        if (status_phase == hold_phase[1] && pairs_value >= hold_pairs[1]) begin
+          hold_release[1] = 1'b1;
+          hold_release_ns[1] = $realtime;
+          hold_pairs_seen[1] = pairs_value;
+        end
+      end else if (polls % 64 == 0) begin
+        read_pairs();
+      end
+
+      // stop a job that no longer moves
+      if (seen[0] != stream_next || seen[1] != out_index || seen[2] != int'(pairs_value) || seen[3] != int'(status_phase)) begin
+        seen = '{stream_next, out_index, int'(pairs_value), int'(status_phase)};
+        moved_ns = $realtime;
+      end else if ($realtime - moved_ns > 100000.0) begin
+        fail($sformatf("no beat, pair or phase change for 100 us: %0d of %0d job beats in, %0d pairs",
+                       stream_next - n_load, n_stream, pairs_value));
+        finish_run();
+      end
+      if (polls % 2048 == 0) begin
+        progress($sformatf("%0d of %0d job beats in, %0d of %0d output beats out, phase %s, %0d pairs",
+                           stream_next - n_load, n_stream, out_index, out_expected, phase_name(status_phase), pairs_value));
+      end
+    end
+
+    // read the job state after the window, then stop the stream
+    read_status();
+    phase_after = status_phase;
+    read_pairs();
+    pairs_after = pairs_value;
+    stream_abort = 1'b1;
+    wait (!stream_busy);
+    stream_abort = 1'b0;
+    pairs_seen = int'(hold_pairs_seen[1]);
+    attended = pairs_seen - 1;
+    drained = 0;
+    while (pairs_of(drained + 1) <= attended) begin
+      drained++;
+    end
+    progress($sformatf("virus window: tile at beat %0d held %0.1f ns until PV with %0d pairs done, %0d pairs done and phase %s after it",
+                       hold_beat[1], hold_release_ns[1] - hold_start_ns[1], pairs_seen, pairs_after, phase_name(phase_after)));
+
+    // find the longest run of beats in consecutive cycles
+    run_first = 0;
+    run_length = 1;
+    best_first = 0;
+    best_length = 1;
+    for (int b = 1; b < LatentBeats; b++) begin
+      int gap;
+      gap = $rtoi((beat_ns[hold_beat[1] + b] - beat_ns[hold_beat[1] + b - 1]) / period_ns + 0.5);
+      if (gap == 1) begin
+        run_length++;
+      end else begin
+        $display("  virus window: %0d idle cycles before beat %0d", gap - 1, b);
+        run_first = b;
+        run_length = 1;
+      end
+      if (run_length > best_length) begin
+        best_first = run_first;
+        best_length = run_length;
+      end
+    end
+
+    // count broadcast changes and beats taken in PV
+    cycles = $rtoi((beat_ns[last_beat] - beat_ns[hold_beat[1]]) / period_ns + 0.5) + 1;
+    toggles = 0;
+    flipped = 0;
+    in_pv = 0;
+    for (int b = best_first; b < best_first + best_length; b++) begin
+      if (b > best_first) begin
+        logic [255:0] change;
+        change = in_mem[hold_beat[1] + b][255:0] ^ in_mem[hold_beat[1] + b - 1][255:0];
+        toggles += change != '0;
+        flipped += $countones(change);
+      end
+      in_pv += beat_phase[hold_beat[1] + b] == PhasePv;
+    end
+    progress($sformatf("virus window: %0d beats in consecutive cycles from beat %0d, tile of %0d beats in %0d cycles",
+                       best_length, best_first, LatentBeats, cycles));
+    progress($sformatf("virus window: %0d beats while STATUS showed PV, broadcast data changed in %0d of %0d cycles, %0.1f bits a beat",
+                       in_pv, toggles, best_length - 1, real'(flipped) / real'(best_length > 1 ? best_length - 1 : 1)));
+    progress($sformatf("virus window: heads attend pair %0d (%s) and expand pair %0d, %0d of %0d output beats in",
+                       attended, attended >= 0 && pair_diagonal(attended) ? "diagonal" : "off the diagonal",
+                       pairs_seen, out_index, drained * Heads * OutputBeats));
+    $display("FIGURE virus_start_ns %0.3f", beat_ns[hold_beat[1] + best_first]);
+    $display("FIGURE virus_end_ns %0.3f", beat_ns[hold_beat[1] + best_first + best_length - 1]);
+
+    // Fail a window that the ports show to fall short
+    if (best_length < 100) begin
+      fail($sformatf("virus window: %0d latent beats in consecutive cycles, not 100", best_length));
+    end
+    if (toggles != best_length - 1) begin
+      fail("virus window: broadcast data did not change in every cycle");
+    end
+    if (in_pv != best_length || phase_after != PhasePv) begin
+      fail($sformatf("virus window: %0d of %0d beats while STATUS showed PV, %s after the window",
+                     in_pv, best_length, phase_name(phase_after)));
+    end
+    if (int'(pairs_after) != pairs_seen) begin
+      fail($sformatf("virus window: PAIRS went from %0d to %0d, so the expansion of pair %0d ended in the window",
+                     pairs_seen, pairs_after, pairs_seen));
+    end
+    if (attended < 0 || pair_diagonal(attended)) begin
+      fail($sformatf("virus window: the heads attend pair %0d, which is no off-diagonal pair", attended));
+    end
+    if (pairs_seen >= pairs_of(tiles) || virus_tile <= pairs_seen) begin
+      fail($sformatf("virus window: pair %0d cannot expand while latent tile %0d streams", pairs_seen, virus_tile));
+    end
+    if (out_index != drained * Heads * OutputBeats) begin
+      fail($sformatf("virus window: %0d output beats in, not the %0d of the %0d query tiles before pair %0d",
+                     out_index, drained * Heads * OutputBeats, drained, attended));
+    end
+`ifdef VIRUS_CENSUS
+    census_virus_window();
+`endif
+  endtask
+
   // test: stalls
   task automatic test_stalls();
     load_case();
@@ -1954,6 +2149,7 @@ module mla_engine_tb;
     end
     case (test_name)
       "workload": limit_us = 600.0;
+      "virus": limit_us = 300.0;
       "stalls": limit_us = 800.0;
       "late_query", "core_reset": limit_us = 500.0;
       "fabric_reset", "sparse": limit_us = 300.0;
@@ -1973,6 +2169,7 @@ module mla_engine_tb;
     progress($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
     case (test_name)
       "workload": test_workload();
+      "virus": test_virus();
       "stalls": test_stalls();
       "ahb": test_ahb();
       "core_reset": test_core_reset();

@@ -295,7 +295,7 @@ def parse_case(folder):
     return case, read_hex(folder / "out.hex"), out_count, flags
 
 
-@pytest.mark.parametrize("name", ["one_tile", "short", "sparse", "long_sparse"])
+@pytest.mark.parametrize("name", ["one_tile", "short", "sparse", "long_sparse", "virus"])
 def test_case_files(name):
     case, expected, out_count, flags = parse_case(ROOT / "tests" / "cases" / name)
     outputs, stats = model.run_job(case)

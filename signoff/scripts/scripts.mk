@@ -83,13 +83,14 @@ IR_TABLE_ARGS ?= --window virus $(HEAD_IR_RUN) $(ENGINE_IR_RUN) $(IR_GRID_NODES)
 ir-table:
 	$(PYTHON) scripts/ir_table.py --figures $(HEAD_IR_RUN)/report.json $(IR_TABLE_ARGS)
 
-# Power-virus census of the workload run: each head's phase, expansion,
-# zero probabilities and broadcast changes in the virus window, from a
-# build of the bench that may probe inside the heads
+# Power-virus census of the virus run (or of VIRUS_CENSUS_RUN): each head's
+# phase, expansion, zero probabilities and broadcast changes in the virus
+# window, from a build of the bench that may probe inside the heads
+VIRUS_CENSUS_RUN ?= +test=virus +case=tests/cases/virus
 VIRUS_CENSUS_ARGS ?=
 .PHONY: virus-census
 virus-census:
-	$(PYTHON) scripts/bench_sim.py --only test=workload --define VIRUS_CENSUS --out $(BUILD)/virus_census $(VIRUS_CENSUS_ARGS)
+	$(PYTHON) scripts/bench_sim.py --run "$(VIRUS_CENSUS_RUN)" --define VIRUS_CENSUS --out $(BUILD)/virus_census $(VIRUS_CENSUS_ARGS)
 
 # Every script, each run to its end
 # The engine's DRC markers of M4.W.3 and V4.M4.EN.1, each on a memory's
