@@ -337,8 +337,8 @@ from the functional constraints without driving cells, so that every arc
 starts at the port. ``make handoff`` compares the three models of a level
 on every clock-to-output arc and fails if the fast one is not at most 0.90
 of the slow one. On the engine's models ``scan_out[0]`` follows ``clk`` by
-502.8 ps at WC, 396.3 ps at TC and 340.3 ps at BC, and over all 307 arcs
-the BC delay is 0.52 to 0.68 of the WC one, as for the kit's cells (0.54
+505.8 ps at WC, 399.5 ps at TC and 343.5 ps at BC, and over all 307 arcs
+the BC delay is 0.51 to 0.68 of the WC one, as for the kit's cells (0.54
 for a flop's clock to output, 0.66 for an SLVT buffer).
 
 The kit has one set of extraction rules, and the flow extracts each level
@@ -369,7 +369,7 @@ Clock insertion
 The engine's WC model gives the latency from its ``clk`` pin to its
 registers, including the heads' own trees, as clock tree arcs of that pin.
 The figures below are read from the model that ``make handoff`` wrote from
-the layout of commit d6bbc6b.
+the layout of commit a14eef2.
 
 .. list-table:: Clock tree arcs of ``clk`` in ``mla_engine_WC.lib``, in ps
    :header-rows: 1
@@ -379,25 +379,22 @@ the layout of commit d6bbc6b.
      - Latest, 0 ps slew
      - Latest, 300.7 ps slew
    * - rising
-     - 349.2
-     - 458.3
-     - 474.0
+     - 351.6
+     - 458.2
+     - 473.7
    * - falling
-     - 365.1
-     - 481.9
-     - 520.1
+     - 367.7
+     - 481.8
+     - 519.8
 
 The specification allows 590 ps from the engine's port to any flop and
 100 ps of skew across the hierarchy. The latest rising arrival in the
-model, 458.3 ps, stays 131.7 ps inside the 590 ps. The spread between the
-earliest and the latest arrival (109.1 ps) is not the skew, because it
+model, 458.2 ps, stays 131.8 ps inside the 590 ps. The spread between the
+earliest and the latest arrival (106.6 ps) is not the skew, because it
 sets the earliest register under the early derate (0.95) against the
 latest under the late derate (1.05). The flat timing of both levels at SS
-gives 491.2 ps to the latest flop and 50.4 ps of skew over all flops
-(record *Engine power grid*). OpenSTA's ``report_clock_latency
--include_internal_latency``, run once on the hand-off netlist, SPEF and
-functional constraints at SS without driving cells, gives 337.6 to
-471.1 ps with the heads' own trees.
+gives 491.4 ps to the latest flop and 47.7 ps of skew over all flops
+(record *Own checks on the final layout*, section *Closing layout*).
 
 Since the port budgets are measured from a register near the mean
 arrival, they hold as written when the chip's tree brings the clock to the
@@ -481,7 +478,7 @@ its own (``scan_end_scan_out_k_``) beside its ``scan_out`` pin, whose D is
 tied high, so ``scan_out`` is 0 outside shift. Chain 8 holds the ``hclk``
 registers. The lengths below are traced from the final netlists by
 ``scripts/scan_chains.py`` (``make handoff`` on the layout of commit
-d6bbc6b).
+a14eef2).
 
 .. list-table:: Engine scan chains
    :header-rows: 1
