@@ -448,3 +448,48 @@ SPEF, at SS and FF, two sessions side by side on one thread each:
 
 The hold miss of the first run is gone. The shift and BIST modes were
 not repeated on the ECO netlist.
+
+Closing layout
+--------------
+
+The project's scripts were run again on the closing layout, built by
+``make handoff`` from a clean clone at commit a14eef2 (the engine rebuilt
+with the lockup latches timed at their opening edge, record *Engine setup
+margin*; the head's layout unchanged). Flat timing ran on a copy of that
+layout whose DEF, netlist and SPEF are byte-identical, with three
+sessions of two threads at a time (``flat_timing.py --jobs 3 --threads
+2``); the other scripts ran in the clean clone (``make vt-mix scan-shift
+four-state bist-netlist``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Figures
+   * - ``make flat-timing``
+     - PASS
+     - setup +20.1 ps at SS (func, bist; a head's lane multiplier),
+       +456.4 ps (shift); hold +36.4 ps at SS and +19.4 ps at FF, every
+       mode; no unconstrained endpoint, no unannotated net
+   * - clock tree, func at SS, late derate
+     - PASS
+     - 491.4 ps to the latest flop (590), 47.7 ps of skew (100); engine
+       port to the head pins 274.1 to 290.9 ps, 16.7 ps apart (310, 25);
+       head pin to its flops 200.3 to 200.8 ps, 31.0 ps apart (250, 50)
+   * - ``make vt-mix``
+     - PASS
+     - SLVT 7.1% of the head's 60,783 cells, 2.1% of the engine's 29,255,
+       6.8% of all 515,519 (32%); head utilization 56.3% (54 +- 6)
+   * - ``make scan-shift``
+     - PASS
+     - head chains of 1,775 and 1,776 flops (0.1% apart), every chain of
+       both levels shifted in the four-state simulator (2,220 and 18,701
+       cycles)
+   * - ``make four-state``
+     - PASS
+     - no control output unknown after reset on the engine's netlist
+   * - ``make bist-netlist``
+     - PASS
+     - ``bist``, ``bist_fault`` and ``bist_fault_all`` on the final
+       netlists of both levels
