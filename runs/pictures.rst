@@ -1,8 +1,9 @@
 Layout pictures
 ===============
 
-The pictures in this folder show both levels of the layout of commit
-d6bbc6b, as built by ``make handoff``. They are generated files:
+The pictures in this folder show both levels as built by ``make
+handoff``: the engine's layout of commit a14eef2 and the head's of commit
+d6bbc6b, which a14eef2 rebuilt byte for byte in its DEF. They are generated files:
 ``make pictures`` draws them again from the DEFs, route guides and
 congestion reports under ``build/``, with ``scripts/layout_picture.py``
 and ``scripts/congestion_map.py``. Each picture carries its own legend and
