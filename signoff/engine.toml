@@ -123,17 +123,18 @@ scheme = "static"
 from = ["scan_en", "mbist_en"]
 reason = "set before a test starts and held through it"
 
-# Power in the virus window of the workload run
+# Power in the window of the power-virus run, in which every head attends
+# an off-diagonal pair while the next pair expands and the broadcast
+# changes every cycle (record Power-virus IR drop)
 [power]
-workload = "+test=workload +case=tests/cases/workload"
+workload = "+test=virus +case=tests/cases/virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
-# Each head at the power of its own sign-off run on the same window
-# (record Whole sign-off runs). Without it the check takes the head's run
-# only while that run's files are unchanged, and else the heads' Liberty
-# power alone, which left 785 mW out.
-macro_mw.mla_head = 98.18
+# Each head at the power of its own sign-off run on the same window. Without
+# it the check takes the head's run only while that run's files are
+# unchanged, and else the heads' Liberty power alone, which left 785 mW out.
+macro_mw.mla_head = 99.04
 
 
 [files]

@@ -59,14 +59,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
 
-# Power of head 0 in the virus window of the engine's workload run
-# Power window of the workload run, "virus" for sign-off or "qk" for the
-# QK^T phase (-D window=qk)
+# Power of head 0 in the virus window of the engine's virus run. The QK^T
+# window of the workload run is -D window=qk -D run=workload.
 [vars]
 window = "virus"
+run = "virus"
 
 [power]
-workload = "+test=workload +case=tests/cases/workload"
+workload = "+test=${run} +case=tests/cases/${run}"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 
