@@ -106,6 +106,9 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--report", type=pathlib.Path, help="the sign-off report whose window and power are drawn")
     parser.add_argument("--window", default="virus", help="window of the workload run, by its FIGURE name")
+    parser.add_argument("--run", default="workload", help="bench run that the window belongs to")
+    parser.add_argument("--window-ns", nargs=2, type=float, metavar=("START", "END"),
+                        help="bounds of the window, for a run whose figures the report lacks")
     parser.add_argument("--line", action="append", default=[], help="a further line of text under the title")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
@@ -135,12 +138,15 @@ def main():
         if not args.report.is_file():
             sys.exit(f"ir map: FAIL: no report {args.report}")
         figures = json.loads(args.report.read_text())["figures"]
-        names = [f"bench_{args.window}_start_ns", f"bench_{args.window}_end_ns", "power_mw"]
+        names = ["power_mw"]
+        if not args.window_ns:
+            names += [f"bench_{args.window}_start_ns", f"bench_{args.window}_end_ns"]
         missing = [name for name in names if name not in figures]
         if missing:
             sys.exit(f"ir map: FAIL: {args.report} lacks {', '.join(missing)}")
-        start, end, power = (figures[name] for name in names)
-        lines.append(f"window: {args.window} of the workload run, {start:.3f} to {end:.3f} ns, drawn at {power:.2f} mW")
+        power = figures["power_mw"]
+        start, end = args.window_ns or (figures[name] for name in names[1:])
+        lines.append(f"window: {args.window} of the {args.run} run, {start:.3f} to {end:.3f} ns, drawn at {power:.2f} mW")
     lines += args.line
 
     # Lay out text, map and colour bar

@@ -49,6 +49,8 @@ def main():
                              "and the grid check's node folder")
     parser.add_argument("--figures", type=pathlib.Path, required=True,
                         help="report of a sign-off run whose bench printed the windows")
+    parser.add_argument("--span", nargs=3, action="append", default=[], metavar=("NAME", "START_NS", "END_NS"),
+                        help="bounds of a window that the figures report lacks, such as the virus run's")
     parser.add_argument("--volts", type=float, default=0.63)
     parser.add_argument("--limit-pct", type=float, default=3.0)
     args = parser.parse_args()
@@ -59,10 +61,15 @@ def main():
     figures = json.loads(args.figures.read_text())["figures"]
     rows = []
     for name, head_run, engine_run, grid_nodes in args.window:
+        spans = {span_name: (float(start), float(end)) for span_name, start, end in args.span}
         bounds = [f"bench_{name}_start_ns", f"bench_{name}_end_ns"]
-        if not all(bound in figures for bound in bounds):
+        if name in spans:
+            start, end = spans[name]
+        elif all(bound in figures for bound in bounds):
+            start, end = figures[bounds[0]], figures[bounds[1]]
+        else:
             sys.exit(f"ir table: FAIL: {args.figures} has no {name} window")
-        span = f"{figures[bounds[0]]:.3f} to {figures[bounds[1]]:.3f} ns"
+        span = f"{start:.3f} to {end:.3f} ns"
         head_run, engine_run, grid_nodes = pathlib.Path(head_run), pathlib.Path(engine_run), pathlib.Path(grid_nodes)
         head_mw = power(head_run)
         engine_mw = power(engine_run)

@@ -53,6 +53,7 @@ HEAD_IR_RUN ?= $(BUILD)/signoff/head
 ENGINE_IR_RUN ?= $(BUILD)/signoff/engine
 IR_GRID_NODES ?= $(BUILD)/scripts/grid_drop
 IR_RUN ?= commit $$(git rev-parse --short HEAD)
+IR_MAP_ARGS ?=
 .PHONY: ir-maps ir-table
 ir-maps:
 	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/grid_drop.py --engine-mw \
@@ -63,14 +64,14 @@ ir-maps:
 		$(PYTHON) scripts/ir_map.py $(HEAD_IR_RUN)/ir/$$net.voltage.csv@$$supply \
 			--width 197.64 --height 197.64 --scale-mv 6.3 --pixels 198 --zoom 2 \
 			--title "head $$net static IR drop, every cell pin, fed at the engine's M7 crossings" \
-			--report $(HEAD_IR_RUN)/report.json \
+			--report $(HEAD_IR_RUN)/report.json $(IR_MAP_ARGS) \
 			--line "run: $(IR_RUN), signoff run signoff/head.toml" \
 			--line "map: make ir-maps (scripts/ir_map.py), grey where no pin lies (memories)" \
 			--out runs/ir_head_$$net.png || exit 1; \
 		$(PYTHON) scripts/ir_map.py $(IR_GRID_NODES)/$$net.drop.csv@0 $(ENGINE_IR_RUN)/ir/$$net.voltage.csv@$$supply \
 			--skip u_head_ --width 861.84 --height 437.4 --scale-mv 8.82 --pixels 431 --zoom 2 \
 			--title "engine $$net static IR drop, bumps to the heads' feed vias and the spine's cells" \
-			--report $(ENGINE_IR_RUN)/report.json \
+			--report $(ENGINE_IR_RUN)/report.json $(IR_MAP_ARGS) \
 			--line "runs: $(IR_RUN), signoff run signoff/engine.toml (spine cells)," \
 			--line "and make grid-drop (M7 to M9 and the feed vias, each head at its own run's power)" \
 			--line "map: make ir-maps (scripts/ir_map.py), grey where no node lies" \
