@@ -566,8 +566,11 @@ the virus power, 2.4% at the virus power itself, and the drops of the
 levels add. The sign-off limits hold the engine's grid to 1.4% and the
 head's to 1.0% at the virus power.
 
-At the virus power (797.9 mW for the engine with its eight heads), the
-drop from a bump to a head's cells is 1.76%: 1.23% in the engine's grid
-and 0.53% in the head's. At 1.25 times that power it is 2.2%, which leaves
-the chip's grid, bumps and package 0.8% of 0.63 V (5 mV) on each rail
-(record *Engine power grid*).
+On the power-virus run (804.7 mW for the engine with its eight heads at
+99.0 mW each), the sign-off's IR checks give 1.24% in the engine's grid
+and 0.53% in the head's, 1.77% from a bump to a head's cells. At 1.25
+times that power it is 2.2%, which leaves the chip's grid, bumps and
+package 0.8% of 0.63 V (4.9 mV) on each rail. The project's grid check,
+which spreads each head's current over its feed vias, reads 1.10% for the
+engine and so 2.04% for both levels at 1.25 times (record *Power-virus IR
+drop*).
