@@ -493,3 +493,24 @@ four-state bist-netlist``).
      - PASS
      - ``bist``, ``bist_fault`` and ``bist_fault_all`` on the final
        netlists of both levels
+
+After the engine's whole run had ended, its power report and DRC markers
+fed the last two scripts (``make grid-drop drc-macro-pins`` in the clean
+clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Figures
+   * - ``make grid-drop``
+     - PASS
+     - worst 1.092% (6.88 mV, VSS at head 7's feed vias) against 1.4%,
+       with the engine at 797.8 mW and each head at 98.18 mW; 1.101% with
+       the power-virus run's 804.7 mW and 99.04 mW (record *Power-virus IR
+       drop*)
+   * - ``make drc-macro-pins``
+     - PASS
+     - all 13,508 M4.W.3 markers of the engine's DRC lie on memory M4
+       supply pins inside the heads; no V4.M4.EN.1 marker

@@ -4,18 +4,19 @@ engine,bench_qk_end_ns,85808.6
 engine,bench_qk_start_ns,85667.5
 engine,bench_virus_end_ns,163509
 engine,bench_virus_start_ns,163368
-engine,cell_area_um2,4211.02
+engine,cell_area_um2,4178.22
 engine,core_area_um2,375567
 engine,die_area_um2,376969
 engine,excepted_endpoints,531
-engine,exceptions,13
-engine,hold_slack_ns,0.020318
+engine,exceptions,14
+engine,hold_slack_ns,0.019096
 engine,max_delays_ns,3.222
 engine,period_ns,1.111
-engine,power_mw,797.892
-engine,setup_slack_ns,0.003915
+engine,power_mw,797.826
+engine,setup_slack_ns,0.052757
 engine,synth_cells,13741
-engine,wire_length_um,667700
+engine,timed_endpoints,44883
+engine,wire_length_um,665300
 head,bench_pair_cycles,35866
 head,bench_qk_end_ns,85808.6
 head,bench_qk_start_ns,85667.5
