@@ -47,3 +47,16 @@ own-flat-final-FF,engine and heads flat,final,"rebuilt engine (b3bd0b8) and fina
 head-whole-3,head,sign-off (whole run),"commit d6bbc6b, final layout",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,signoff-whole.rst,"SIGNOFF PASS; 98.18 mW; IR 0.53%"
 engine-whole-3,engine,sign-off (whole run),"commit d6bbc6b, final layout",861.84,3.9,0.0,20.3,,13508 M4.W.3 markers on memory supply pins (766 windows),4211,84.4,signoff-whole.rst,"first complete report; open mutants, drc, levels, goals; record failed on stale figures"
 engine-mutants-long,engine,sign-off (--only mutants),commit 1c03e01 (extra bench long),861.84,,,,,,,,signoff-whole.rst,"26 of 30 (86.7%), control 19 of 20"
+engine-slack-lockup,engine,sign-off (--only parasitics slack),"commit 2cd8825 change on the d6bbc6b build, engine rebuilt",861.84,52.8,0.0,19.1,,,,,engine-setup-margin.rst,"lockup latches timed at their opening edge, repair with 40 ps setup margin; was +3.9 ps"
+head-whole-4,head,sign-off (whole run),"commit a14eef2, clean clone",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,signoff-whole.rst,"SIGNOFF PASS, 28 checks; --record, so record not compared; 98.18 mW, IR 0.534%, mutants 26/30 and 17/20"
+engine-whole-4,engine,sign-off (whole run),"commit a14eef2, clean clone",861.84,52.8,0.0,19.1,,13508 M4.W.3 markers on memory supply pins (766 windows),4178,84.4,signoff-whole.rst,"27 pass; drc open ('tool:' row); levels failed, run beside the head's; --only levels passes afterwards; mutants 26/30 and 19/20 by the own bench"
+own-flat-closing-SS,engine and heads flat,final,"commit a14eef2 layout",861.84,20.1,0.0,36.4,,,,,own-checks.rst,"every mode; insertion 491.4 ps, skew 47.7 ps; port to head pins 274.1-290.9 ps (310), head pin to flops 200.8 ps (250)"
+own-flat-closing-FF,engine and heads flat,final,"commit a14eef2 layout",861.84,287.0,0.0,19.4,,,,,own-checks.rst,every mode
+own-vt-mix-closing,all levels,final,"commit a14eef2 layout",,,,,,,,56.3,own-checks.rst,"SLVT head 7.1%, engine 2.1%, all 6.8%"
+own-scan-shift-closing,both levels,final,"commit a14eef2 layout",,,,,,,,,own-checks.rst,"PASS; head chains 1775-1776 flops; engine chains shifted 18701 cycles"
+own-four-state-closing,engine,final,"commit a14eef2 layout",,,,,,,,,own-checks.rst,PASS
+own-bist-netlist-closing,both levels,final,"commit a14eef2 layout",,,,,,,,,own-checks.rst,"PASS; bist, bist_fault, bist_fault_all"
+own-grid-drop-closing,engine,final,"commit a14eef2 layout",861.84,,,,,,,,own-checks.rst,"PASS; 1.092% at 797.8 mW, 1.101% at the virus run's 804.7 mW"
+own-drc-macro-pins-closing,engine,final,"commit a14eef2 layout",861.84,,,,,13508 on memory supply pins,,,own-checks.rst,PASS
+head-power-virus,head,sign-off (--only power ir),"commit d5b3428, a14eef2 layout",197.64,,,,,,,,ir-virus.rst,"virus run window 202055.9-202197.0 ns; 99.04 mW; IR 0.534%"
+engine-power-virus,engine,sign-off (--only power ir),"commit d5b3428, a14eef2 layout",861.84,,,,,,,,ir-virus.rst,"804.71 mW with heads at 99.04 mW; IR 1.238%"
