@@ -347,3 +347,18 @@ layout, and each was closed before the last whole runs.
        250 ps inside a head (50 ps). The 590 ps and 100 ps over both
        levels are unchanged.
      - The flat timing script's clock figures.
+   * - DR-38
+     - The workload run's power window has every head attending the
+       diagonal pair (2, 2), with 58 of the 64 probabilities on its lanes
+       zero, so the window that sign-off took for power and IR drop was no
+       virus. In a three-tile job no off-diagonal pair is attended while
+       the next tile streams in.
+     - serious
+     - A run of its own, ``+test=virus`` on a four-tile case, holds latent
+       tile 6 until PAIRS reads 5 and the phase is PV: every head then
+       attends the off-diagonal pair (2, 0) while pair 5 expands and a
+       latent beat arrives in every cycle. Both levels take their power
+       from it.
+     - ``make virus-census`` on the virus run (all eight heads), the run
+       released one pair early failing in CI; sign-off power and IR of
+       both levels on its window (record *Power-virus IR drop*).
