@@ -301,7 +301,8 @@ Closure of the final layout
 ---------------------------
 
 These findings came from the whole sign-off runs of the first final
-layout, and each was closed before the last whole runs.
+layout and from the census of the power window. DR-35 to DR-37 were closed
+before the closing whole runs, DR-38 after them.
 
 .. list-table::
    :header-rows: 1
