@@ -477,6 +477,17 @@ four-state bist-netlist``).
      - 491.4 ps to the latest flop (590), 47.7 ps of skew (100); engine
        port to the head pins 274.1 to 290.9 ps, 16.7 ps apart (310, 25);
        head pin to its flops 200.3 to 200.8 ps, 31.0 ps apart (250, 50)
+   * - worst paths
+     - listed
+     - ``runs/worst_paths.tsv``, written by the flat timing run above
+       (script of commit 9dfa3cf): the ten worst setup ends of each mode
+       at SS and hold ends at FF, with their class. At SS they are one
+       lane multiplier path in each head (+20.1 ps) in func and bist, and
+       hclk-to-clk crossings in shift (+456.4 ps); at FF the worst hold
+       ends are engine and spine scan hops between neighbouring flops and
+       one requantizer scan hop in each head (+19.4 to +21.1 ps). The
+       listing of the ten worst outside the heads (commit d79096c) was
+       started on the same layout but had not ended at landing.
    * - ``make vt-mix``
      - PASS
      - SLVT 7.1% of the head's 60,783 cells, 2.1% of the engine's 29,255,

@@ -292,3 +292,104 @@ pin:
 
 Changing the vias to single cuts to hide the landings from the check was
 not done: it would weaken the memories' supply to suit the check.
+
+Closing runs
+------------
+
+Both levels were built by ``make handoff`` from a clean clone at commit
+a14eef2 with an empty build folder (about 20 minutes on eight threads;
+the head's layout came out identical to that of d6bbc6b, and the engine's
+DEF, netlist and SPEF identical to a rebuild of the same commit in another
+folder). The two whole runs then went side by side, each with
+``--record``: the engine's (``-j 8``) from 04:19, the head's (``-j 5``)
+from 04:30, next to flat timing and the other own checks.
+
+Head (3 hours 30 minutes):
+
+.. code-block:: text
+
+   PASS  lock          2 of 2     PASS  sdc         29 of 29
+   PASS  placement     4 of 4     PASS  coverage     3 of 3
+   PASS  size          2 of 2     PASS  bench       15 of 15
+   PASS  design       14 of 14    PASS  routing      6 of 6
+   PASS  structure     6 of 6     PASS  rtl          7 of 7
+   PASS  grid          7 of 7     PASS  macros      15 of 15
+   PASS  lvs           7 of 7     PASS  drc          3 of 3
+   PASS  equiv         6 of 6     PASS  gatesim     24 of 24
+   PASS  electrical   19 of 19    PASS  mutants      2 of 2
+   PASS  parasitics    3 of 3     PASS  power        3 of 3
+   PASS  slack        54 of 54    PASS  ir           2 of 2
+   PASS  corners      14 of 14    PASS  goals        2 of 2
+   PASS  crossings     4 of 4     N/A   record       17 figures were written
+   PASS  exceptions    3 of 3                        to runs/signoff.csv,
+   PASS  constrained  26 of 26                       not compared
+   PASS  clocks       15 of 15
+   SIGNOFF PASS head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +24.7 ps at SS and hold +20.2 ps at FF in every mode, 98.18 mW in
+the workload run's window, 0.534% of drop, mutants 26 of 30 and 17 of 20,
+lines 98.9% and branches 98.4%, and the outline at 39,062 um2 as frozen.
+
+Engine (3 hours 42 minutes):
+
+.. code-block:: text
+
+   PASS  lock          2 of 2     PASS  grid         7 of 7
+   PASS  size          2 of 2     PASS  bench       16 of 16
+   PASS  structure     7 of 7     PASS  lvs          7 of 7
+   PASS  placement     4 of 4     PASS  macros       7 of 7
+   PASS  design       14 of 14    PASS  power        4 of 4
+   PASS  equiv         6 of 6     PASS  coverage     3 of 3
+   PASS  parasitics    3 of 3     PASS  gatesim     24 of 24
+   PASS  electrical   19 of 19    PASS  routing      6 of 6
+   PASS  corners      14 of 14    PASS  ir           2 of 2
+   PASS  slack        63 of 63    PASS  mutants      2 of 2
+   PASS  crossings    11 of 11    PASS  goals        3 of 3
+   PASS  rtl           6 of 6
+   PASS  exceptions    3 of 3
+   PASS  clocks       24 of 24
+   PASS  constrained  26 of 26
+   PASS  sdc          30 of 30
+   OPEN  drc           3 of 4 items passed
+         fail rule/M4.W.3: 13508 of 'M4 vertical width may not be an even
+         integer multiple of its minimum width' ... [open: tool: ...]
+   FAIL  levels        0 of 1 items passed
+         fail mla_head: no run of its own has judged this GDS
+   N/A   record        18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL engine (not signed off): 27 passed; failed: levels; open: drc
+
+Setup is +52.8 ps at SS and hold +19.1 ps at FF in every mode (record
+*Engine setup margin*), power 797.8 mW with each head at 98.18 mW, IR drop
+1.23% (7.73 mV), mutants 26 of 30 and 19 of 20 by the design's own bench
+(mutant 20 caught by the eight-tile sparse run), lines 98.8%, branches
+98.2%, the throughput goal met (35,866 cycles a pair against 36,560) and
+the outline at 376,969 um2 as frozen. The DRC found, as before, only rule
+M4.W.3 beyond the stock blocks' rules, 13,508 markers, all of them on the
+memories' M4 supply pins inside the heads (own check
+``drc-macro-pins``).
+
+The levels check failed because the two runs went side by side. The
+check judged the head's GDS before the head's run had written its
+report; the engine's run was held after its last DRC window was started
+(from 07:55 to 08:01) until the head's run had ended in SIGNOFF PASS, and
+still failed, so the check does not wait for the head's run. On the same
+build, ``signoff run signoff/engine.toml --only levels`` passed at 08:04.
+A whole engine run that starts after the head's has ended is still to be
+made.
+
+Both runs were started with ``--record``, which writes the figures to
+``runs/signoff.csv`` in place of comparing them, so neither run shows a
+record check.
+
+The checks that give the recorded figures were then run again on the same
+build, with the record check and without ``--record``, each with its own
+``--out`` (``signoff run signoff/LEVEL.toml --only
+bench,size,placement,routing,power,slack,exceptions,record -j 6``, side by
+side):
+
+.. code-block:: text
+
+   engine: PASS  record  18 of 18 items passed   (8 checks passed, 24 minutes)
+   head:   PASS  size, placement, slack, routing, bench, exceptions
+           power, and with it record: not ended after 73 minutes, when
+           this landed (the gate-level workload run)
