@@ -30,12 +30,17 @@ def main():
 
     # Collect the sources, the memory models and the kit's cells
     design = json.loads((ROOT / args.design).read_text())
-    out = ROOT / args.out
+    out = (ROOT / args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     files = [path for path in cell_models.kit_models(out / "cells") if "empty" not in path.name]
     for pattern in design["files"]:
-        files += [ROOT / name for name in sorted(glob.glob(str(ROOT / pattern)))]
-    files += [ROOT / name for name in design["bench"]["files"]]
+        files += [pathlib.Path(name) for name in sorted(glob.glob(str(ROOT / pattern)))]
+    for pattern in design["bench"]["files"]:
+        matches = sorted(glob.glob(str(ROOT / pattern)))
+        if not matches:
+            print(f"bench_sim: no file matches {pattern}")
+            return 1
+        files += [pathlib.Path(name) for name in matches]
     listing = out / "files.f"
     listing.write_text("".join(f"{path}\n" for path in files))
 
@@ -60,7 +65,7 @@ def main():
         lines = [line for line in log.read_text(errors="replace").splitlines() if line.strip()]
         passed = done.returncode == 0 and any(line.startswith("BENCH PASS") for line in lines[-5:])
         verdict = "pass" if passed else "FAIL"
-        print(f"bench_sim: {' '.join([*args.plusargs, plusargs])}: {verdict} in {time.time() - start:.1f} s ({log.relative_to(ROOT)})", flush=True)
+        print(f"bench_sim: {' '.join([*args.plusargs, plusargs])}: {verdict} in {time.time() - start:.1f} s ({log})", flush=True)
         if not passed:
             failed.append(plusargs)
     print(f"{len(runs) - len(failed)} passed, {len(failed)} failed")
