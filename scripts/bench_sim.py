@@ -32,15 +32,14 @@ def main():
     design = json.loads((ROOT / args.design).read_text())
     out = (ROOT / args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    files = [path for path in cell_models.kit_models(out / "cells") if "empty" not in path.name]
-    for pattern in design["files"]:
-        files += [pathlib.Path(name) for name in sorted(glob.glob(str(ROOT / pattern)))]
-    for pattern in design["bench"]["files"]:
+    sources = []
+    for pattern in [*design["files"], *design["bench"]["files"]]:
         matches = sorted(glob.glob(str(ROOT / pattern)))
         if not matches:
             print(f"bench_sim: no file matches {pattern}")
             return 1
-        files += [pathlib.Path(name) for name in matches]
+        sources += [pathlib.Path(name) for name in matches]
+    files = [path for path in cell_models.kit_models(out / "cells") if "empty" not in path.name] + sources
     listing = out / "files.f"
     listing.write_text("".join(f"{path}\n" for path in files))
 

@@ -177,3 +177,17 @@ def test_ir_table_missing_report():
     code, output = run_ir_table("none")
     assert code != 0
     assert "ir table: FAIL: no report" in output
+
+
+# Bench runs: a bench file pattern that matches nothing stops the script
+def test_bench_sim_missing_bench_file(tmp_path):
+    import json
+    design = json.loads((ROOT / "designs/head.json").read_text())
+    design["bench"]["files"] = ["rtl/no_such_level/*.sv", *design["bench"]["files"][1:]]
+    path = tmp_path / "design.json"
+    path.write_text(json.dumps(design))
+    command = [sys.executable, str(ROOT / "scripts/bench_sim.py"), "--design", str(path), "--out", str(tmp_path / "out")]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    print(result.stdout, result.stderr)
+    assert result.returncode == 1
+    assert "bench_sim: no file matches rtl/no_such_level/*.sv" in result.stdout
