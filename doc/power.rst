@@ -3,7 +3,7 @@ IORA-MLA power and IR drop
 
 The engine draws about 0.8 W at SS, 0.63 V and 900 MHz, and nearly all of
 it in the eight heads. The twelve SRAMs of a head draw about 82 mW of its
-98 mW. Static IR drop is held to 3% of 0.63 V per rail at 1.25
+99 mW. Static IR drop is held to 3% of 0.63 V per rail at 1.25
 times the power-virus power. The drops of the two levels add, so the
 limit is shared out: 1.0% for the head, from the engine's M7 crossings on
 its M6 pins to its cells, and 1.4% for the engine, from the bumps to the
@@ -17,11 +17,13 @@ Power virus
 The specification defines the power virus as all eight heads attending on
 dense random operands, with no zero probabilities, while the next tile
 expands and the latent broadcast toggles every cycle. The power of both
-levels is analysed over a window of the testbench's sustained workload run
-(``+test=workload +case=tests/cases/workload``), on the final netlist with
-its extracted parasitics.
+levels is analysed over a window of the testbench's power-virus run
+(``+test=virus +case=tests/cases/virus``), on the final netlist with its
+extracted parasitics. Until commit d5b3428 it was a window of the
+sustained workload run (``+test=workload +case=tests/cases/workload``),
+which falls short of the definition, as below.
 
-The run holds one latent tile back and releases it when ``STATUS.phase``
+Each of the two runs holds one latent tile back and releases it when ``STATUS.phase``
 shows PV and PAIRS (the pairs whose expansion every head has finished)
 reaches a count. The tile then streams at one beat a cycle. The window is
 the longest run of that tile's beats in consecutive cycles, at least 100
@@ -42,7 +44,7 @@ own bench may not reach inside the design, so the census stays out of it.
 Add plusargs for other windows, for example
 ``make virus-census VIRUS_CENSUS_ARGS="--plusargs +virus_pairs=5"``.
 
-The census shows that the window of the signed-off runs falls short of the
+The census shows that the workload run's window falls short of the
 definition (record *Power-virus IR drop*). With four pairs expanded, the
 heads attend pair 3, the diagonal pair of query tile 2, whose causal mask
 gives zero probabilities. The next expansion runs and the broadcast
@@ -60,8 +62,8 @@ Its window of 128 cycles, from 202,055.904 to 202,197.001 ns, lies in pair
 4 and passes the census at every head (record *Power-virus IR drop*,
 section Virus run). The run fails by itself when what
 the ports show falls short of the definition (*Engine testbench*, section
-Power-virus run). The power of both levels has not yet been analysed on
-it.
+Power-virus run). Both levels take their power and IR drop from it
+(``[power]`` in ``signoff/head.toml`` and ``signoff/engine.toml``).
 
 Feeding the heads
 -----------------
@@ -129,20 +131,20 @@ it is accessed in the window or not.
      - 4.55
      - 2
 
-A head's SRAMs draw 81.8 mW in the virus window, and its logic 16.4 mW.
+A head's SRAMs draw 81.8 mW in the virus run's window, and its logic 17.2 mW.
 
 Figures
 -------
 
-The figures below come from the whole sign-off runs of the final layout
-(commit d6bbc6b, ``signoff run signoff/head.toml -j 8`` and ``signoff run
-signoff/engine.toml -j 6``), the head's run on the QK^T window (``signoff
-run signoff/head.toml --only power,ir -D window=qk``, on the same
-netlist), an engine run on the QK^T window from a copy of the engine's
-configuration with that window and the head's QK^T power, and the grid
-check (``make grid-drop``). The record *Power-virus IR drop* has the whole
-table, drawn by ``make ir-table``, and the maps, drawn by ``make
-ir-maps``.
+The virus run's figures come from the power and IR checks of both levels
+on the closing layout (commit d5b3428, ``signoff run signoff/head.toml
+--only power,ir -j 2`` and the same for the engine, each head counted at
+the head's power), and from the grid check (``make grid-drop``). The
+QK^T window's come from the first final layout (commit d6bbc6b): the
+head's run on that window (``-D window=qk``) and an engine run from a
+copy of its configuration with that window and the head's QK^T power.
+The record *Power-virus IR drop* has the whole table, drawn by ``make
+ir-table``, and the maps, drawn by ``make ir-maps``.
 
 .. list-table::
    :header-rows: 1
@@ -152,30 +154,29 @@ ir-maps``.
      - Engine
      - Worst sum to a head's cells
      - At 1.25 times
-   * - virus, 163,367.551 to 163,508.648 ns
-     - 98.18 mW
-     - 797.89 mW
-     - 10.24 mV (1.63%, VSS)
-     - 12.81 mV (2.03%)
-   * - QK^T, 85,667.544 to 85,808.641 ns
+   * - virus run, 202,055.904 to 202,197.001 ns
+     - 99.04 mW
+     - 804.71 mW
+     - 10.30 mV (1.64%, VSS)
+     - 12.88 mV (2.04%)
+   * - QK^T, 85,667.544 to 85,808.641 ns of the workload run
      - 99.29 mW
      - 806.78 mW
      - 10.32 mV (1.64%, VSS)
      - 12.90 mV (2.05%)
 
-The limit is 18.9 mV (3%). The QK^T window binds, by 0.09 mV, because the heads
-draw 1.1% more in it. The spine's own cells draw 12.5 mW in either
-window.
+The limit is 18.9 mV (3%). The two windows bind alike: the QK^T window,
+from the first final layout, reads 0.02 mV more. The spine's own cells
+draw about 12.4 mW.
 
 What could change the result
 ----------------------------
 
-* A window that meets the definition. The signed-off window attends a
-  diagonal pair, and about nine in ten of the probabilities that reach the
-  lanes in it are zero, so their lanes are gated. A head's logic draws
-  16.4 mW of its 98.2 mW, and the QK^T window, with no gating on
-  probabilities, draws 1.1% more. The worst sum at 1.25 times stays under
-  3% unless the power rises by more than 46%.
+* The window. The virus run's window meets the definition at every head
+  by the census, but it is one window of one case: other operands, or a
+  window in which the broadcast and the SRAMs switch more, can draw more.
+  A head's logic draws 17.2 mW of its 99.0 mW. The worst sum at 1.25
+  times stays under 3% unless the power rises by more than 46%.
 * The SRAM figures. They rest on the specification's estimates and on
   abstract views. The SRAMs are 83% of a head's power, so the drop follows
   them almost one for one.
