@@ -229,7 +229,12 @@ def main():
             if not side:
                 continue
             check = "setup" if side == "max" else "hold"
-            paths = [(*path[1:], path_class(*path[2:])) for path in figures.get("paths", []) if path[0] == side]
+            # Each end once, worst first: a path can come from more than one list
+            paths = {}
+            for path in figures.get("paths", []):
+                if path[0] == side and (path[2], path[3]) not in paths:
+                    paths[(path[2], path[3])] = (*path[1:], path_class(*path[2:]))
+            paths = sorted(paths.values(), key=lambda path: float(path[0]))
             if not paths:
                 verdict.fail(f"{mode} {corner}: no {side} paths listed")
             lists = {"all": paths[:10], "outside heads": [path for path in paths if path[-1] != "inside a head"][:10]}

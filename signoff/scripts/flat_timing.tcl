@@ -232,6 +232,39 @@ foreach side {max min} {
       [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]]
   }
 }
+
+# The worst ends of each side among the paths that end outside the heads,
+# and among those that start outside them, since the heads' own paths can
+# fill the list above
+set outside_ends [all_outputs]
+foreach pin [all_registers -data_pins] {
+  if {![string match "u_head_*" [get_full_name $pin]]} {
+    lappend outside_ends $pin
+  }
+}
+set outside_starts [all_inputs -no_clocks]
+foreach pin [all_registers -clock_pins] {
+  if {![string match "u_head_*" [get_full_name $pin]]} {
+    lappend outside_starts $pin
+  }
+}
+foreach side {max min} {
+  foreach {option points} [list -to $outside_ends -from $outside_starts] {
+    if {[llength $points] == 0} {
+      continue
+    }
+    set ends [find_timing_paths -path_delay $side $option $points -group_path_count 100 -sort_by_slack]
+    foreach path [lrange $ends 0 99] {
+      set slack [get_property $path slack]
+      if {![finite $slack]} {
+        continue
+      }
+      puts [format "flat: path %s %.1f %s %s %s %s" $side $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]]
+    }
+  }
+}
 progress "slack reported"
 
 if {!$clock_figures} {
