@@ -60,3 +60,5 @@ own-grid-drop-closing,engine,final,"commit a14eef2 layout",861.84,,,,,,,,own-che
 own-drc-macro-pins-closing,engine,final,"commit a14eef2 layout",861.84,,,,,13508 on memory supply pins,,,own-checks.rst,PASS
 head-power-virus,head,sign-off (--only power ir),"commit d5b3428, a14eef2 layout",197.64,,,,,,,,ir-virus.rst,"virus run window 202055.9-202197.0 ns; 99.04 mW; IR 0.534%"
 engine-power-virus,engine,sign-off (--only power ir),"commit d5b3428, a14eef2 layout",861.84,,,,,,,,ir-virus.rst,"804.71 mW with heads at 99.04 mW; IR 1.238%"
+head-release-1.0,head,sign-off (whole run --release),"commit bea0321, a14eef2 layout",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,release-1.0.rst,"SIGNOFF PASS, 29 checks, record 19/19 against the closing runs; virus run 99.04 mW, IR 0.534%; mutants 26/30 and 17/20"
+ci-bea0321,both levels,continuous integration,"commit bea0321, clean clone, empty build",,,,,,,,,release-1.0.rst,".ci/run passed in 10942 s with CI_JOBS=7 and NUM_CORES=7 beside the head's release run (eight jobs)"
