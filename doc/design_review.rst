@@ -363,3 +363,41 @@ before the closing whole runs, DR-38 after them.
      - ``make virus-census`` on the virus run (all eight heads), the run
        released one pair early failing in CI; sign-off power and IR of
        both levels on its window (record *Power-virus IR drop*).
+
+Release
+-------
+
+These findings came from CI and from the project's own checks on the
+closing layout, after the closing whole runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-39
+     - CI failed in the head's sparse bench run, in 0.1 s: the bench
+       script expanded the file patterns of the design's sources but not
+       those of the bench, so the head's run, whose bench names the
+       engine's sources by a pattern, compiled without them.
+     - serious
+     - The bench script expands the bench's patterns as it does the
+       design's, and stops with a message naming any pattern that
+       matches nothing.
+     - ``tests/test_scripts.py`` (a design whose pattern matches
+       nothing, seen failing on the old script); CI passed at bea0321.
+   * - DR-40
+     - The flat timing script listed the ten worst paths of each mode
+       and class from the 400 worst ends, and at SS the heads' own paths
+       filled all of them, so that the run failed with fewer than ten
+       setup paths outside the heads in the functional and BIST modes.
+     - minor
+     - The script asks the timer separately for the 100 worst paths that
+       end outside the heads and the 100 that start outside them, and
+       merges them with the worst ends, without repeats.
+     - ``make flat-timing`` on the closing layout
+       (``runs/worst_paths.tsv``, with the list each path came from).
