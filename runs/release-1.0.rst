@@ -7,22 +7,25 @@ the power-virus run as the power workload of both levels.
 Build
 -----
 
-The layout is the one that ``make handoff`` built from a clean clone at
-commit a14eef2 with an empty build folder (record *Whole sign-off runs*,
-section *Closing runs*). The clone was then brought forward to the
-release candidate without a rebuild: every stage stamp of both levels
-hashes the same inputs at both commits, so ``make handoff`` remade
-nothing but the hand-off copies (18 s). The commits in between changed
-the testbench's virus run, the power configuration of both levels, the
-project's scripts and the documents, and no input of synthesis or layout.
+A clean clone at commit 3ce5cf3, with an empty build folder, ran
+``make handoff NUM_CORES=8``: both levels from RTL to GDS, the engine's
+ECO and every hand-off view, in 15 minutes 16 s. The layout is the
+closing one (record *Whole sign-off runs*, section *Closing runs*, commit
+a14eef2): no input of synthesis or layout changed between the two
+commits. The head's slack, cells, area and wire below equal those of
+the closing run, and each figure of its report equals that of the
+earlier release run at bea0321.
 
 Head
 ----
 
-``signoff run signoff/head.toml -j 8 --release``, started at commit
-bea0321 beside CI (seven jobs) and flat timing (three threads), took
-2 hours 37 minutes. It judged the record against ``runs/signoff.csv`` of
-the closing runs, whose figures moved less than 2%.
+``signoff run signoff/head.toml -j 11 --release`` in that clone, after
+the build and beside the flat timing script (one session of three
+threads), took 1 hour 29 minutes. It judged the record against
+``runs/signoff.csv`` of the closing runs. An earlier run of the same
+command at bea0321, on the layout of a14eef2 brought forward without a
+rebuild and beside CI, gave the same verdict and figures in 2 hours
+37 minutes.
 
 .. code-block:: text
 
