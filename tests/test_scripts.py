@@ -191,3 +191,21 @@ def test_bench_sim_missing_bench_file(tmp_path):
     print(result.stdout, result.stderr)
     assert result.returncode == 1
     assert "bench_sim: no file matches rtl/no_such_level/*.sv" in result.stdout
+
+
+def test_flat_timing_scan_input_is_scan_hop():
+    sys.path.insert(0, str(SCRIPTS))
+    try:
+        import flat_timing
+    finally:
+        sys.path.remove(str(SCRIPTS))
+    # A path into a flop's scan input is a scan hop, wherever it lies
+    assert flat_timing.path_class("u_output.issued[1]$_SDFFE_PP0P_/QN", "u_output.g_entry[7].word[9]$_DFF_P_/SI",
+                                  "clk", "clk") == "scan hop"
+    assert flat_timing.path_class("u_column_2.fwd_beat[20]$_DFF_P_/QN", "u_column_2.fwd_beat[211]$_DFF_P_/SI",
+                                  "clk", "clk") == "scan hop"
+    # The same flops' functional data paths keep their classes
+    assert flat_timing.path_class("u_output.issued[1]$_SDFFE_PP0P_/QN", "u_output.g_entry[7].word[9]$_DFF_P_/D",
+                                  "clk", "clk") == "engine logic"
+    assert flat_timing.path_class("u_column_0.res_data[12]$_DFF_P_/QN", "u_output.g_entry[0].word[12]$_DFF_P_/D",
+                                  "clk", "clk") == "spine pipeline"

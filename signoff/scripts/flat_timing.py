@@ -110,6 +110,8 @@ def path_class(start, end, start_clock, end_clock):
         return "scan hop"
     if start_clock != end_clock and "-" not in (start_clock, end_clock):
         return "crossing"
+    if end.endswith("/SI"):
+        return "scan hop"
     if level(start) != level(end):
         return "head port"
     if start.startswith("u_column_") or end.startswith("u_column_"):
