@@ -209,3 +209,19 @@ def test_flat_timing_scan_input_is_scan_hop():
                                   "clk", "clk") == "engine logic"
     assert flat_timing.path_class("u_column_0.res_data[12]$_DFF_P_/QN", "u_output.g_entry[0].word[12]$_DFF_P_/D",
                                   "clk", "clk") == "spine pipeline"
+
+
+def test_flat_timing_scan_hop_inside_head_is_not_outside():
+    sys.path.insert(0, str(SCRIPTS))
+    try:
+        import flat_timing
+    finally:
+        sys.path.remove(str(SCRIPTS))
+    # A scan hop between two flops of one head stays inside the heads
+    assert flat_timing.inside_one_head("u_head_6/u_requant.g_scale[97].scale_value[7]$_DFF_P_/QN",
+                                       "u_head_6/u_requant.g_scale[98].scale_value[0]$_DFF_P_/SI")
+    # A head's scan output into the engine's lockup latch leaves it
+    assert not flat_timing.inside_one_head("u_head_6/scan_out[1]$_DFF_P_/QN", "scan_lockup_5_1/D")
+    # Two heads are not one
+    assert not flat_timing.inside_one_head("u_head_1/x$_DFF_P_/QN", "u_head_10/y$_DFF_P_/D")
+    assert not flat_timing.inside_one_head("u_column_1.fwd_beat[22]$_DFF_P_/QN", "u_column_1.fwd_beat[228]$_DFF_P_/SI")

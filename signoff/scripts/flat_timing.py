@@ -100,6 +100,12 @@ def run_session(args, mode, corner, clock_figures, log_path):
     return process.returncode, figures
 
 
+def inside_one_head(start, end):
+    """True when a path starts and ends in the same head."""
+    match = re.match(r"(u_head_[0-9]+)/", start)
+    return bool(match) and end.startswith(match.group(1) + "/")
+
+
 def path_class(start, end, start_clock, end_clock):
     """Name the kind of a timing path from its ends."""
     def level(name):
@@ -239,7 +245,7 @@ def main():
             paths = sorted(paths.values(), key=lambda path: float(path[0]))
             if not paths:
                 verdict.fail(f"{mode} {corner}: no {side} paths listed")
-            lists = {"all": paths[:10], "outside heads": [path for path in paths if path[-1] != "inside a head"][:10]}
+            lists = {"all": paths[:10], "outside heads": [path for path in paths if not inside_one_head(path[1], path[2])][:10]}
             if len(lists["outside heads"]) < 10:
                 verdict.fail(f"{mode} {corner}: fewer than ten {check} paths outside the heads listed")
             for name, chosen in lists.items():
