@@ -73,8 +73,104 @@ rebuild and beside CI, gave the same verdict and figures in 2 hours
      - 0 markers beyond the stock blocks' rules on 80 of 400 windows
        (38,151 in the nine rules that stock blocks break too)
 
+Worst paths in the report (every mode's worst; func and bist alike):
+
+.. code-block:: text
+
+   setup/func/SS   +24.7 ps  head_id[1] to u_mem.g_latent_port[0].u_fifo.count[3]$_SDFF_PP0_/D
+   output_setup/func/SS  +212.3 ps  u_drain.res_data[17]$_DFFE_PP_/QN to res_data[17]
+   hold/func/FF    +20.2 ps  u_requant.g_scale[97].scale_value[7]$_DFF_P_/QN to u_requant.g_scale[98].scale_value[0]$_DFF_P_/SI
+   output_hold/func/FF   +56.4 ps  u_drain.res_data[171]$_DFFE_PP_/QN to res_data[171]
+   setup/shift/SS  +4,686 ps scan_in[1] to u_attend.query_body[1][58]$_DFF_P_/SI
+
 Notes of the run that limit what it shows: the equivalence of the final
 netlist with the RTL is not a full proof (383 of 44,145 compare points rest
 on 20,000 random cycles); paths through the memories rest on their typical
 views; the DRC deck ran on a fifth of the windows; power is static, from a
 run without cell delays.
+
+Engine
+------
+
+``signoff run signoff/engine.toml -j 12`` in the same clone, started
+when the head's run had passed (so that its levels check read the head's
+verdict) and beside the flat timing script (one session of three
+threads), took 2 hours 18 minutes: its DRC ended last, 8,240 s after
+the start, and its mutants at 6,329 s. It
+judged the record against ``runs/signoff.csv`` of the closing runs. It
+was not run with ``--release``: at a release every open row fails, so
+the engine's release run fails on its one 'tool:' row, and ``make
+drc-macro-pins`` is the project's check that stands in for it.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2      PASS  crossings   11 of 11
+   PASS  size         2 of 2      PASS  macros       7 of 7
+   PASS  structure    7 of 7      PASS  power        4 of 4
+   PASS  placement    4 of 4      PASS  coverage     3 of 3
+   PASS  design      14 of 14     PASS  gatesim     24 of 24
+   PASS  parasitics   3 of 3      PASS  routing      6 of 6
+   PASS  electrical  19 of 19     PASS  lvs          7 of 7
+   PASS  corners     14 of 14     PASS  ir           2 of 2
+   PASS  slack       63 of 63     PASS  mutants      2 of 2
+   PASS  equiv        6 of 6      OPEN  drc          3 of 4
+   PASS  grid         7 of 7      PASS  levels       1 of 1
+   PASS  rtl          6 of 6      PASS  goals        3 of 3
+   PASS  exceptions   3 of 3      PASS  record      20 of 20
+   PASS  bench       16 of 16
+   PASS  clocks      24 of 24
+   PASS  constrained 26 of 26
+   PASS  sdc         30 of 30
+
+   OPEN  drc: fail rule/M4.W.3: 13508 of 'M4 vertical width may not be an
+         even integer multiple of its minimum width' ... [open: tool: ...]
+   PASS  levels: mla_head: build/signoff/head/report.json says PASS
+   SIGNOFF OPEN engine (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, every mode, SS
+     - +52.8 ps (func and bist); shift +466.8 ps; the heads by their views
+   * - hold slack, every mode, FF
+     - +19.1 ps
+   * - clock latency and skew
+     - 450.1 ps to the latest flop, 34.3 ps; clock slew 36.6 ps
+   * - power, virus run, 202,056 to 202,197 ns
+     - 804.71 mW, of which the eight heads 792.32 mW (99.04 mW each, from
+       the head's run, an estimate)
+   * - static IR drop
+     - VDD 7.53 mV (1.196%) at u_head_6, VSS 7.80 mV (1.238%) at u_head_7,
+       limit 1.4%
+   * - mutants by the design's own bench
+     - 26 of 30 (86.7%), control 19 of 20 (95%)
+   * - coverage
+     - lines 98.8%, branches 98.2%
+   * - throughput goal
+     - 35,866 cycles a pair, at most 36,560
+   * - cells, utilization, wire
+     - 13,741 synthesized, 29,255 placed, 376,898 in all levels; 84.4%;
+       665,300 um
+   * - DRC
+     - 13,508 markers of M4.W.3 on 766 of 3,828 windows (open, 'tool:');
+       1,174,168 in the fifteen rules that stock blocks break too
+
+Worst paths in the report:
+
+.. code-block:: text
+
+   setup/func/SS   +52.8 ps  u_head_6/scan_out[6] to scan_lockup_5_6/D
+   output_setup/func/SS  +188.4 ps  u_output.out_data[216]$_DFF_P_/QN to out_data[216]
+   hold/func/FF    +19.1 ps  u_input.capture_beat[84]$_DFF_P_/QN to u_input.capture_beat[82]$_DFF_P_/SI
+   output_hold/func/FF   +41.4 ps  scan_end_scan_out_8_/QN to scan_out[8]
+   setup/shift/SS  +466.8 ps u_ahb.req_word[3]$_DFFE_PP_/QN to u_bridge.ack_rdata[12]$_DFFE_PP_/D
+
+The four surviving mutants of the design's own bench are the same four
+as in the closing run (record *Mutant checks*). Notes of the run that
+limit what it shows: the heads are timed by their Liberty views, not
+flat (the flat timing script does that, record *Own checks on the final
+layout*); the heads' power is the figure of the head's own run; the DRC
+deck ran on a fifth of the windows; power is static, from a run without
+cell delays.

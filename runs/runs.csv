@@ -63,3 +63,4 @@ engine-power-virus,engine,sign-off (--only power ir),"commit d5b3428, a14eef2 la
 head-release-1.0,head,sign-off (whole run --release),"commit bea0321, a14eef2 layout",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,release-1.0.rst,"SIGNOFF PASS, 29 checks, record 19/19 against the closing runs; virus run 99.04 mW, IR 0.534%; mutants 26/30 and 17/20"
 ci-bea0321,both levels,continuous integration,"commit bea0321, clean clone, empty build",,,,,,,,,release-1.0.rst,".ci/run passed in 10942 s with CI_JOBS=7 and NUM_CORES=7 beside the head's release run (eight jobs)"
 head-release-3ce5cf3,head,sign-off (whole run --release),"commit 3ce5cf3, clean clone, empty build",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,release-1.0.rst,"SIGNOFF PASS, 29 checks, record 19/19; the same figures as at bea0321; 1 h 29 min at -j 11 after make handoff (15 min 16 s)"
+engine-whole-3ce5cf3,engine,sign-off (whole run),"commit 3ce5cf3, clean clone, empty build, after the head's run",861.84,52.8,0.0,19.1,,13508 M4.W.3 markers on memory supply pins (766 windows),4178,84.4,release-1.0.rst,"SIGNOFF OPEN on the 'tool:' drc row alone, 29 pass, levels and record 20/20 included; virus run 804.71 mW, IR 1.238%; mutants 26/30 and 19/20 by the own bench; 2 h 18 min at -j 12"
