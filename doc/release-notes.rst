@@ -1,0 +1,90 @@
+IORA-MLA release notes
+======================
+
+1.0
+---
+
+The first release of the latent-attention prefill engine: the engine
+(``mla_engine``) with its eight hardened heads (``mla_head``, twelve SRAMs
+each), from RTL to GDS in ASAP7 at 900 MHz, with the views that chip
+integration needs.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+* The RTL of both levels (``rtl/``), frozen at 16 lanes a head
+  (``doc/plan.rst``, RTL freeze), and the bit-exact reference model
+  (``model/``) with its tests.
+* The self-checking testbench (``tb/``): twelve runs, the same at both
+  levels, and a power-virus run outside them.
+* The constraints of the functional, shift and BIST modes
+  (``constraints/``), the flow settings and hook scripts of both levels
+  (``flow/``), and the synthesis set-up (``tools/``).
+* ``make handoff``: GDS (the engine's with the heads merged), LEF, Liberty
+  at SS, TT and FF, each written in a session of its own, the final
+  netlists with scan, SPEF, DEF, a stand-alone SDC for each mode, the scan
+  chain lists and the engine's bump map, with a manifest
+  (``doc/integration.rst``, Hand-off).
+* The sign-off configuration of both levels (``signoff/``), whose checks
+  the installed ``signoff`` command makes, and the project's own checks
+  (``signoff/scripts/``): flat timing over both levels, Vt mix, scan
+  shift, four-state reset, BIST on the final netlists, the engine's grid
+  drop and the DRC markers on the memories' supply pins.
+* IR maps of both levels and rails on the power-virus run, with the drops
+  of both levels added up (``runs/ir-virus.rst``, ``doc/power.rst``), and
+  pictures of each level (``runs/pictures.rst``).
+
+Sign-off
+~~~~~~~~
+
+From a clean clone at commit 3ce5cf3 with an empty build folder,
+``make handoff`` built both levels (15 minutes on eight threads), and on
+that build (records *Release runs* and *Own checks on the final layout*,
+section *Release build*):
+
+* the head's ``signoff run --release`` ended in SIGNOFF PASS, every check
+  included: setup +24.7 ps at SS, hold +20.2 ps at FF, 99.04 mW on the
+  power-virus run, static IR drop 0.534% against 1.0%;
+* the engine's whole run, after the head's, ended in SIGNOFF OPEN on the
+  'tool:' DRC row alone (29 checks passed, levels and record included):
+  setup +52.8 ps, hold +19.1 ps, 804.7 mW, IR drop 1.238% against 1.4%,
+  mutants 26 of 30 by the design's own bench. Its ``--release`` run was
+  not made; by rule it fails on that open row;
+* the project's checks passed on the same build: flat timing over both
+  levels (setup +20.1 ps at SS, hold +19.4 ps at FF, insertion 491.4 ps
+  against 590 ps, skew 47.7 ps against 100 ps), Vt mix, scan shift,
+  four-state reset, BIST on the final netlists, the engine's grid drop
+  (1.101%) and the DRC markers on the memories' supply pins.
+
+``make signoff`` has not been run as one command from a clean clone, and
+the release is not tagged.
+
+Known limits
+~~~~~~~~~~~~
+
+* The engine's DRC is open on M4.W.3 only. The sign-off's DRC draws the
+  LEF pins of a level's own abstract memories but not those of the
+  memories inside the merged heads, so each of the heads' grid vias on a
+  memory's M4 supply pin reads as a lone M4 shape (13,508 markers). The
+  project's check ``make drc-macro-pins`` finds every marker inside a
+  memory's supply pin. At a release every open row fails, so the engine's
+  release run fails on this row. Merge the memories' own layout before a
+  full-chip DRC (``doc/integration.rst``, Hand-off).
+* The DRC of each level checks a fifth of its windows of 10 um, as the
+  sign-off does at this size; the rest of each die has had no DRC.
+* The SRAMs are the kit's abstract memories: their power is an estimate
+  (``doc/power.rst``, SRAM power), and neither GDS holds their layout.
+* The engine counts each head at a power copied from the head's own run
+  (``power.macro_mw`` in ``signoff/engine.toml``), to be renewed whenever
+  the head's power changes.
+* The QK^T window's IR figures come from the first final layout (commit
+  d6bbc6b).
+* The equivalence of the head's final netlist with its RTL is not a
+  full proof: 383 of 44,145 compare points rest on 20,000 random cycles.
+* Four of the engine's thirty drawn mutants survive the design's own
+  bench. The record *Mutant checks* argues that no run of the bench can
+  observe them; the argument was not proved formally.
+* The kit has one set of extraction rules, so one SPEF serves the slow and
+  the fast corner.
+* The stage stamps of a build hold absolute paths: a build folder cannot
+  be moved to another clone without redoing the layout.
