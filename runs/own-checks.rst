@@ -487,7 +487,8 @@ four-state bist-netlist``).
        ends are engine and spine scan hops between neighbouring flops and
        one requantizer scan hop in each head (+19.4 to +21.1 ps). The
        listing of the ten worst outside the heads (commit d79096c) was
-       started on the same layout but had not ended at landing.
+       started on the same layout but had not ended at landing; it ran on
+       the release build (section *Release build*).
    * - ``make vt-mix``
      - PASS
      - SLVT 7.1% of the head's 60,783 cells, 2.1% of the engine's 29,255,
@@ -525,3 +526,77 @@ clone):
      - PASS
      - all 13,508 M4.W.3 markers of the engine's DRC lie on memory M4
        supply pins inside the heads; no V4.M4.EN.1 marker
+
+Release build
+-------------
+
+The project's scripts were run again on the release build: the layout
+that ``make handoff`` built from a clean clone at commit 3ce5cf3 (record
+*Release runs*), equal in every stage's inputs to the closing layout
+above. ``make vt-mix scan-shift four-state bist-netlist`` ran in that
+clone after the engine's whole run, and ``make drc-macro-pins
+grid-drop`` on that run's DRC markers and power. Flat timing ran three
+times on that build, one session of three threads at a time: with the
+script of commit 3ce5cf3 beside the head's whole run, and twice more with
+the scan-hop classes of the two commits after it (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Figures
+   * - ``make flat-timing``
+     - PASS
+     - setup +20.1 ps at SS (func, bist; a head's lane multiplier),
+       +456.4 ps (shift); hold +36.4 ps at SS and +19.4 ps at FF, every
+       mode; no unconstrained endpoint, no unannotated net
+   * - clock tree, func at SS, late derate
+     - PASS
+     - 491.4 ps to the latest flop (590), 47.7 ps of skew (100); engine
+       port to the head pins up to 290.9 ps, 16.7 ps apart (310, 25);
+       head pin to its flops 200.3 to 200.8 ps, 31.0 ps apart (250, 50)
+   * - worst paths
+     - listed
+     - ``runs/worst_paths.tsv``, written by the last of the three runs
+       (script of commit 03ff7ed, 81 minutes): for each mode the ten worst
+       setup paths at SS and hold paths at FF, and the ten worst of each
+       that leave or avoid the heads, with their class. At SS: one lane
+       multiplier path in each head (+20.1 to +23.0 ps) in func and bist;
+       outside the heads, a head's scan output into the engine's lockup
+       latch (scan hop, +60.0 ps at the least) and ``out_ready`` into the
+       output counters (engine port, +80.2 ps); in shift, hclk-to-clk
+       crossings (+456.4 ps). At FF the worst hold paths, inside and
+       outside the heads, are scan hops between neighbouring flops
+       (+19.4 to +21.4 ps), then the spine's result stage into the output
+       buffer (spine pipeline, +21.4 ps). The first run had named the scan
+       hops into a flop's scan input "engine logic"; the second, with
+       those named scan hops, let a head's own scan hops into the list
+       outside the heads. Both were mended with tests (DR-40 and the
+       script tests), and the figures of all three runs are the same
+   * - ``make vt-mix``
+     - PASS
+     - SLVT 7.1% of the head's 60,783 cells, 2.1% of the engine's 29,255,
+       6.8% of all 515,519 (32%); head utilization 56.3% (54 +- 6)
+   * - ``make scan-shift``
+     - PASS
+     - head chains of 1,775 and 1,776 flops (0.1% apart), the engine's
+       nine chains of 85 to 14,961 flops; every chain of both levels
+       shifted in the four-state simulator (2,220 and 18,701 cycles)
+   * - ``make four-state``
+     - PASS
+     - 64 cycles after reset on the engine's netlist, no unknown control
+       output
+   * - ``make bist-netlist``
+     - PASS
+     - ``bist`` (5,304 cycles, no fail), ``bist_fault`` and
+       ``bist_fault_all`` (fail reported) on the final netlists of both
+       levels
+   * - ``make drc-macro-pins``
+     - PASS
+     - all 13,508 M4.W.3 markers of the engine's whole run lie on memory
+       M4 supply pins inside the heads; no V4.M4.EN.1 marker
+   * - ``make grid-drop``
+     - PASS
+     - worst 1.101% against 1.4%, with the engine at the whole run's
+       804.71 mW and each head at 99.04 mW (the virus run)

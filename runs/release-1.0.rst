@@ -174,3 +174,28 @@ flat (the flat timing script does that, record *Own checks on the final
 layout*); the heads' power is the figure of the head's own run; the DRC
 deck ran on a fifth of the windows; power is static, from a run without
 cell delays.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone at commit bea0321 with an empty build
+folder, with ``CI_JOBS=7`` and ``NUM_CORES=7`` beside the head's release
+run of that commit (eight jobs), passed in 10,942 s: the tests and bench
+runs about 21 minutes, the engine's function checks 112 (mutants
+6,780 s), the head's 38 (mutants 2,303 s), layout, equivalence and early
+checks about 10.
+
+At commit 3a15666, from a clean clone with an empty build folder, ``make
+test bench-sim`` (CI's first two steps) passed in 11 minutes 3 s beside
+the flat timing script and a power run of the head:
+
+.. code-block:: text
+
+   89 passed in 39.55s
+   11 passed, 0 failed                       (the bench's own runs, but the long sparse one)
+   bench_sim: +test=sparse +case=tests/cases/sparse: pass in 57.7 s   (the head's)
+   bench_sim: +test=virus +case=tests/cases/virus: pass in 80.1 s
+   bench_sim: +virus_pairs=4 +test=virus +case=tests/cases/virus: FAIL in 80.7 s   (must fail)
+
+The rest of CI (function checks, layout, equivalence, early checks),
+whose inputs did not change after bea0321, was not run at 3a15666.

@@ -64,3 +64,7 @@ head-release-1.0,head,sign-off (whole run --release),"commit bea0321, a14eef2 la
 ci-bea0321,both levels,continuous integration,"commit bea0321, clean clone, empty build",,,,,,,,,release-1.0.rst,".ci/run passed in 10942 s with CI_JOBS=7 and NUM_CORES=7 beside the head's release run (eight jobs)"
 head-release-3ce5cf3,head,sign-off (whole run --release),"commit 3ce5cf3, clean clone, empty build",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,release-1.0.rst,"SIGNOFF PASS, 29 checks, record 19/19; the same figures as at bea0321; 1 h 29 min at -j 11 after make handoff (15 min 16 s)"
 engine-whole-3ce5cf3,engine,sign-off (whole run),"commit 3ce5cf3, clean clone, empty build, after the head's run",861.84,52.8,0.0,19.1,,13508 M4.W.3 markers on memory supply pins (766 windows),4178,84.4,release-1.0.rst,"SIGNOFF OPEN on the 'tool:' drc row alone, 29 pass, levels and record 20/20 included; virus run 804.71 mW, IR 1.238%; mutants 26/30 and 19/20 by the own bench; 2 h 18 min at -j 12"
+ci-3a15666-partial,both levels,continuous integration (make test bench-sim),"commit 3a15666, clean clone, empty build",,,,,,,,,release-1.0.rst,"89 tests and every bench run passed, the virus run released early failed as it must; 11 min; the rest of CI not run"
+own-flat-release-SS,engine and heads flat,final,"commit 03ff7ed script, 3ce5cf3 build",861.84,20.1,0.0,36.4,,,,,own-checks.rst,"every mode; insertion 491.4 ps, skew 47.7 ps; port to head pins up to 290.9 ps (310), head pin to flops 200.8 ps (250); worst paths with the lists outside the heads"
+own-flat-release-FF,engine and heads flat,final,"commit 03ff7ed script, 3ce5cf3 build",861.84,287.0,0.0,19.4,,,,,own-checks.rst,every mode; worst hold paths are scan hops
+own-scripts-release,both levels,final,"commit 3ce5cf3 build",,,,,,,,56.3,own-checks.rst,"PASS: vt-mix (SLVT 6.8%), scan-shift, four-state, bist-netlist, drc-macro-pins (13508 on memory supply pins), grid-drop 1.101% at 804.71 mW"
