@@ -398,6 +398,10 @@ closing layout, after the closing whole runs.
      - minor
      - The script asks the timer separately for the 100 worst paths that
        end outside the heads and the 100 that start outside them, and
-       merges them with the worst ends, without repeats.
-     - ``make flat-timing`` on the closing layout
-       (``runs/worst_paths.tsv``, with the list each path came from).
+       merges them with the worst ends, without repeats. On the release
+       build its first run classed hops into a flop's scan input as engine
+       logic: they are scan hops now, and the list outside the heads
+       leaves out paths that start and end in one head.
+     - ``make flat-timing`` on the release build
+       (``runs/worst_paths.tsv``, with the list each path came from);
+       ``tests/test_scripts.py`` on the classes and the lists.
