@@ -77,8 +77,9 @@ Known limits
 * The engine counts each head at a power copied from the head's own run
   (``power.macro_mw`` in ``signoff/engine.toml``), to be renewed whenever
   the head's power changes.
-* The QK^T window's IR figures come from the first final layout (commit
-  d6bbc6b).
+* The engine's QK^T window figures come from the first final layout
+  (commit d6bbc6b); the head's, repeated on the release build, came out
+  the same.
 * The equivalence of the head's final netlist with its RTL is not a
   full proof: 383 of 44,145 compare points rest on 20,000 random cycles.
 * Four of the engine's thirty drawn mutants survive the design's own

@@ -68,3 +68,4 @@ ci-3a15666-partial,both levels,continuous integration (make test bench-sim),"com
 own-flat-release-SS,engine and heads flat,final,"commit 03ff7ed script, 3ce5cf3 build",861.84,20.1,0.0,36.4,,,,,own-checks.rst,"every mode; insertion 491.4 ps, skew 47.7 ps; port to head pins up to 290.9 ps (310), head pin to flops 200.8 ps (250); worst paths with the lists outside the heads"
 own-flat-release-FF,engine and heads flat,final,"commit 03ff7ed script, 3ce5cf3 build",861.84,287.0,0.0,19.4,,,,,own-checks.rst,every mode; worst hold paths are scan hops
 own-scripts-release,both levels,final,"commit 3ce5cf3 build",,,,,,,,56.3,own-checks.rst,"PASS: vt-mix (SLVT 6.8%), scan-shift, four-state, bist-netlist, drc-macro-pins (13508 on memory supply pins), grid-drop 1.101% at 804.71 mW"
+head-qk-release,head,sign-off (--only power ir),"commit 3ce5cf3, clean clone",197.64,,,,,,,,ir-virus.rst,"QK^T window of the workload run: 99.29 mW; IR VDD 0.499%, VSS 0.534%; as on the first final layout"
