@@ -40,6 +40,18 @@ def test_flat_timing_missing_spef(tmp_path):
     assert "missing input" in output
 
 
+def test_flat_timing_missing_corner_spef(tmp_path):
+    # Parasitics a corner: the FF file is missing, so the run fails before timing
+    case = CASES / "flat_timing/late_head"
+    (tmp_path / "SS.spef").write_text((case / "head.spef").read_text())
+    code, output = run("flat_timing.py", "--engine-netlist", case / "engine.v", "--head-netlist", case / "head.v",
+                       "--engine-spef", case / "engine.spef", "--head-spef", tmp_path / "{corner}.spef",
+                       "--out", tmp_path / "out")
+    assert code != 0
+    assert f"missing input {tmp_path / 'FF.spef'}" in output
+    assert f"missing input {tmp_path / 'SS.spef'}" not in output
+
+
 # Vt mix
 def test_vt_mix_slvt_heavy():
     case = CASES / "vt_mix/slvt_heavy"

@@ -57,6 +57,11 @@ def liberty(corner):
     return files
 
 
+def corner_path(path, corner):
+    """A parasitics file of one corner: '{corner}' in its name stands for SS or FF."""
+    return pathlib.Path(str(path).replace("{corner}", corner))
+
+
 def run_session(args, mode, corner, clock_figures, log_path):
     env = dict(os.environ)
     env.update({
@@ -67,8 +72,8 @@ def run_session(args, mode, corner, clock_figures, log_path):
         "FLAT_LIBERTY": " ".join(str(path) for path in liberty(corner)),
         "FLAT_ENGINE_NETLIST": str(args.engine_netlist.resolve()),
         "FLAT_HEAD_NETLIST": str(args.head_netlist.resolve()),
-        "FLAT_ENGINE_SPEF": str(args.engine_spef.resolve()),
-        "FLAT_HEAD_SPEF": str(args.head_spef.resolve()),
+        "FLAT_ENGINE_SPEF": str(corner_path(args.engine_spef, corner).resolve()),
+        "FLAT_HEAD_SPEF": str(corner_path(args.head_spef, corner).resolve()),
         "FLAT_SDC": f"constraints/engine_{mode}.sdc",
         "FLAT_MEMORY_SDC": "constraints/head_memories.sdc",
     })
@@ -182,6 +187,8 @@ def main():
     parser = argparse.ArgumentParser(description="Flat timing of the engine with every head")
     parser.add_argument("--engine-netlist", type=pathlib.Path, default=engine_results / "6_final.v")
     parser.add_argument("--head-netlist", type=pathlib.Path, default=head_results / "6_final.v")
+    # One file for every corner, or one a corner where the name holds
+    # '{corner}', such as sign-off's parasitics/{corner}.spef
     parser.add_argument("--engine-spef", type=pathlib.Path, default=engine_results / "6_final.spef")
     parser.add_argument("--head-spef", type=pathlib.Path, default=head_results / "6_final.spef")
     parser.add_argument("--modes", default="func,shift,bist")
@@ -195,7 +202,11 @@ def main():
     args = parser.parse_args()
 
     verdict = Verdict()
-    for path in (args.engine_netlist, args.head_netlist, args.engine_spef, args.head_spef):
+    modes = args.modes.split(",")
+    corners = args.corners.split(",")
+    inputs = [args.engine_netlist, args.head_netlist]
+    inputs += [corner_path(spef, corner) for spef in (args.engine_spef, args.head_spef) for corner in corners]
+    for path in dict.fromkeys(inputs):
         if not path.is_file():
             verdict.fail(f"missing input {path}")
     if verdict.misses:
@@ -203,8 +214,6 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     # Run one session per mode and corner
-    modes = args.modes.split(",")
-    corners = args.corners.split(",")
     if args.clock_mode not in modes or "SS" not in corners:
         verdict.fail(f"the tree is measured in mode {args.clock_mode} at SS, which this run leaves out")
         return 1

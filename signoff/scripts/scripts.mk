@@ -12,11 +12,21 @@ SCAN_SHIFT_ARGS ?=
 FOUR_STATE_ARGS ?=
 BIST_NETLIST_ARGS ?=
 
-.PHONY: flat-timing vt-mix scan-shift four-state bist-netlist grid-drop drc-macro-pins signoff-scripts test-scripts
+.PHONY: flat-timing flat-timing-signoff-rc vt-mix scan-shift four-state bist-netlist grid-drop drc-macro-pins signoff-scripts test-scripts
 
 # Flat timing of both levels, every mode at SS and FF
 flat-timing:
 	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/flat_timing.py $(FLAT_TIMING_ARGS)
+
+# The same on sign-off's own extraction, each corner with its own file, for
+# the flow's extraction, which the default run and the timing views read,
+# differs from it
+FLAT_SIGNOFF_RC_ARGS ?= --jobs 3
+flat-timing-signoff-rc:
+	$(SCRIPTS_ENV) $(PYTHON) $(SCRIPTS)/flat_timing.py \
+		--engine-spef $(BUILD)/signoff/engine/parasitics/{corner}.spef \
+		--head-spef $(BUILD)/signoff/head/parasitics/{corner}.spef \
+		--out $(BUILD)/scripts/flat_timing_signoff_rc $(FLAT_SIGNOFF_RC_ARGS)
 
 # SLVT share of each level and the head's utilization
 vt-mix:
@@ -102,7 +112,8 @@ drc-macro-pins:
 
 signoff-scripts:
 	status=0; \
-	for target in flat-timing vt-mix scan-shift four-state bist-netlist grid-drop drc-macro-pins; do \
+	for target in flat-timing vt-mix scan-shift four-state bist-netlist grid-drop drc-macro-pins \
+			flat-timing-signoff-rc; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
