@@ -37,27 +37,30 @@ What is delivered
 Sign-off
 ~~~~~~~~
 
-From a clean clone at commit 3ce5cf3 with an empty build folder,
-``make handoff`` built both levels (15 minutes on eight threads), and on
-that build (records *Release runs* and *Own checks on the final layout*,
-section *Release build*):
+Release 1.0 is commit 4f516de, tagged v1.0. From a clean clone at that
+commit with an empty build folder, ``make signoff NUM_CORES=8
+SIGNOFF_ARGS="-j 12 --release"`` rebuilt both levels (8.5 minutes), ran
+both levels' sign-off with the release bars and then the project's
+checks, in 111 minutes (record *Release runs*, section *Release procedure
+at 4f516de*):
 
-* the head's ``signoff run --release`` ended in SIGNOFF PASS, every check
-  included: setup +24.7 ps at SS, hold +20.2 ps at FF, 99.04 mW on the
-  power-virus run, static IR drop 0.534% against 1.0%;
-* the engine's whole run, after the head's, ended in SIGNOFF OPEN on the
-  'tool:' DRC row alone (29 checks passed, levels and record included):
-  setup +52.8 ps, hold +19.1 ps, 804.7 mW, IR drop 1.238% against 1.4%,
-  mutants 26 of 30 by the design's own bench. Its ``--release`` run was
-  not made; by rule it fails on that open row;
+* the head's release run ended in SIGNOFF PASS, every check included:
+  setup +24.7 ps at SS, hold +20.2 ps at FF, 99.04 mW on the power-virus
+  run, static IR drop 0.534% against 1.0%;
+* the engine's release run, after the head's, ended in SIGNOFF FAIL on
+  the 'tool:' DRC row alone, which a release fails by rule (29 checks
+  passed, levels and record included): setup +52.8 ps, hold +19.1 ps,
+  804.7 mW, IR drop 1.238% against 1.4%, mutants 26 of 30 by the design's
+  own bench. Without the release bars the same run ends in SIGNOFF OPEN
+  (runs at commit 3ce5cf3, same inputs and figures);
 * the project's checks passed on the same build: flat timing over both
   levels (setup +20.1 ps at SS, hold +19.4 ps at FF, insertion 491.4 ps
   against 590 ps, skew 47.7 ps against 100 ps), Vt mix, scan shift,
   four-state reset, BIST on the final netlists, the engine's grid drop
-  (1.101%) and the DRC markers on the memories' supply pins.
+  (1.101%) and the DRC markers on the memories' supply pins, which stands
+  in for the 'tool:' row.
 
-``make signoff`` has not been run as one command from a clean clone, and
-the release is not tagged.
+CI passed at 4f516de in 5,168 s.
 
 Known limits
 ~~~~~~~~~~~~

@@ -1,11 +1,78 @@
 Release runs
 ============
 
-The whole sign-off runs of release 1.0, both on the closing layout, with
-the power-virus run as the power workload of both levels.
+The sign-off runs of release 1.0, all on the closing layout, with the
+power-virus run as the power workload of both levels: first the release
+procedure at commit 4f516de, tagged v1.0, then the whole runs at commit
+3ce5cf3 before it, whose tables below the procedure's figures equal.
+
+Release procedure at 4f516de
+----------------------------
+
+A clean clone at commit 4f516de, with an empty build folder on a new
+machine, ran one command:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 12 --release"
+
+so that both levels' sign-off runs inside it were the release runs, in
+their default folders (``build/signoff/head`` and
+``build/signoff/engine``), with the record check against the committed
+``runs/signoff.csv``. No separate ``--release`` run with its own
+``--out`` was made after it, since these were the same command on the
+same build. It took 111 minutes 25 s and ended with make's error, as it
+must while an item is open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Took
+     - Result
+   * - ``make handoff``: both levels from RTL to GDS, the engine's ECO,
+       every hand-off view and the manifest (27 files)
+     - 8 min 31 s
+     - built
+   * - ``signoff run signoff/head.toml -j 12 --release``
+     - 32 min
+     - **SIGNOFF PASS** head: 29 passed, record 19 of 19
+   * - ``signoff run signoff/engine.toml -j 12 --release``, after the
+       head's run had passed
+     - 59 min (its DRC ended at 3,526 s)
+     - **SIGNOFF FAIL** engine: 29 passed; failed: drc, on its one open
+       'tool:' row (M4.W.3, 13,508 markers), which a release fails by
+       rule; levels 1 of 1 and record 20 of 20 passed
+   * - ``make signoff-scripts``: flat timing, Vt mix, scan shift, four-state,
+       BIST on the netlists, grid drop, DRC markers on memory pins
+     - 11 min
+     - each PASS
+
+The engine's release verdict is FAIL and nothing else in it fails. The
+project's check that stands in for the 'tool:' row is ``make
+drc-macro-pins``, which passed on this run's markers: all 13,508 lie
+inside a memory's M4 supply pin inside a head. Sign-off 1.6d drew the
+same 13,508 markers as the earlier version, so the row is unchanged.
+
+Every figure of both reports equals that of the runs at 3ce5cf3 below:
+head setup +24.7 ps (SS), hold +20.2 ps (FF), 99.04 mW, VSS drop 0.534%,
+mutants 26 of 30 and 17 of 20; engine setup +52.8 ps, hold +19.1 ps,
+804.71 mW, VSS drop 1.238%, VDD 1.196%, mutants 26 of 30 and 19 of 20,
+clock latency 450.1 ps and skew 34.3 ps; lines 98.9% and 98.8%. The
+project's scripts gave the same figures as on the build of 3ce5cf3
+(record *Own checks on the final layout*, section *Release build*):
+flat setup +20.1 ps at SS, hold +19.4 ps at FF, insertion 491.4 ps, skew
+47.7 ps, port to head pins up to 290.9 ps, head pins to flops up to
+200.8 ps, SLVT 6.8%, grid drop 1.101%.
+
+The machine was faster than the one of the 3ce5cf3 runs: the same head
+run took 32 minutes here and 89 there.
+
+Runs at 3ce5cf3
+---------------
 
 Build
------
+~~~~~
 
 A clean clone at commit 3ce5cf3, with an empty build folder, ran
 ``make handoff NUM_CORES=8``: both levels from RTL to GDS, the engine's
@@ -17,7 +84,7 @@ the closing run, and each figure of its report equals that of the
 earlier release run at bea0321.
 
 Head
-----
+~~~~
 
 ``signoff run signoff/head.toml -j 11 --release`` in that clone, after
 the build and beside the flat timing script (one session of three
@@ -90,7 +157,7 @@ views; the DRC deck ran on a fifth of the windows; power is static, from a
 run without cell delays.
 
 Engine
-------
+~~~~~~
 
 ``signoff run signoff/engine.toml -j 12`` in the same clone, started
 when the head's run had passed (so that its levels check read the head's
@@ -177,6 +244,11 @@ cell delays.
 
 Continuous integration
 ----------------------
+
+CI (``.ci/run``, which runs ``make ci`` from a clean clone with an empty
+build folder, at its defaults: twelve jobs) passed at commit 4f516de in
+5,168 s (1 hour 26 minutes). Its log was not kept in the repository.
+Earlier runs:
 
 ``.ci/run`` from a clean clone at commit bea0321 with an empty build
 folder, with ``CI_JOBS=7`` and ``NUM_CORES=7`` beside the head's release

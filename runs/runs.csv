@@ -69,3 +69,7 @@ own-flat-release-SS,engine and heads flat,final,"commit 03ff7ed script, 3ce5cf3 
 own-flat-release-FF,engine and heads flat,final,"commit 03ff7ed script, 3ce5cf3 build",861.84,287.0,0.0,19.4,,,,,own-checks.rst,every mode; worst hold paths are scan hops
 own-scripts-release,both levels,final,"commit 3ce5cf3 build",,,,,,,,56.3,own-checks.rst,"PASS: vt-mix (SLVT 6.8%), scan-shift, four-state, bist-netlist, drc-macro-pins (13508 on memory supply pins), grid-drop 1.101% at 804.71 mW"
 head-qk-release,head,sign-off (--only power ir),"commit 3ce5cf3, clean clone",197.64,,,,,,,,ir-virus.rst,"QK^T window of the workload run: 99.29 mW; IR VDD 0.499%, VSS 0.534%; as on the first final layout"
+release-1.0-head,head,sign-off (make signoff with --release),"commit 4f516de (v1.0), clean clone, empty build",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,release-1.0.rst,"SIGNOFF PASS, 29 checks, record 19/19; the same figures as at 3ce5cf3; 32 min at -j 12 after the rebuild (8 min 31 s)"
+release-1.0-engine,engine,sign-off (make signoff with --release),"commit 4f516de (v1.0), clean clone, empty build, after the head's run",861.84,52.8,0.0,19.1,,13508 M4.W.3 markers on memory supply pins (766 windows),4178,84.4,release-1.0.rst,"SIGNOFF FAIL on the open 'tool:' drc row alone, as a release must; 29 pass, levels and record 20/20 included; 804.71 mW, IR 1.238%; 59 min at -j 12"
+release-1.0-scripts,both levels,final,"commit 4f516de (v1.0), clean clone, empty build",861.84,20.1,0.0,19.4,,,,,release-1.0.rst,"make signoff-scripts inside make signoff: every script PASS; flat setup +20.1 ps SS, hold +19.4 ps FF, insertion 491.4 ps, skew 47.7 ps; grid drop 1.101%; 11 min; make signoff in all 111 min 25 s"
+ci-4f516de,both levels,continuous integration (.ci/run),"commit 4f516de, clean clone, empty build",,,,,,,,,release-1.0.rst,"passed in 5168 s at CI's defaults (twelve jobs)"
