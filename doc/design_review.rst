@@ -368,7 +368,8 @@ Release
 -------
 
 These findings came from CI and from the project's own checks on the
-closing layout, after the closing whole runs.
+closing layout, after the closing whole runs, and DR-41 from the
+sign-off's own parasitics on the build of the release procedure.
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +406,20 @@ closing layout, after the closing whole runs.
      - ``make flat-timing`` on the release build
        (``runs/worst_paths.tsv``, with the list each path came from);
        ``tests/test_scripts.py`` on the classes and the lists.
+   * - DR-41
+     - The flat timing script and the levels' timing views read the flow's
+       extraction, while sign-off extracts each level again with its own
+       settings. On sign-off's extraction of the release build the clock
+       reaches heads 3 and 7 at 305.2 ps, 14 ps later than on the flow's,
+       and the eight head pins spread 24.6 ps against the split's 25 ps;
+       no check had looked at the split on sign-off's parasitics.
+     - minor
+     - The flat timing script takes a parasitics file a corner, and
+       ``make flat-timing-signoff-rc``, part of ``make signoff-scripts``,
+       times both levels flat on sign-off's files. It passes, with 0.4 ps
+       left on the pin spread. The views are still written from the
+       flow's extraction (a weakness in the README).
+     - ``make flat-timing-signoff-rc`` on the release build (record *Own
+       checks on the final layout*, section *Flat timing on sign-off's
+       extraction*); ``tests/test_scripts.py`` (a missing corner's file,
+       seen failing on the old script).

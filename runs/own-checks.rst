@@ -600,3 +600,74 @@ the scan-hop classes of the two commits after it (below).
      - PASS
      - worst 1.101% against 1.4%, with the engine at the whole run's
        804.71 mW and each head at 99.04 mW (the virus run)
+
+Flat timing on sign-off's extraction
+------------------------------------
+
+The flat timing above, like the levels' timing views, reads the flow's
+own extraction (``6_final.spef`` of each level). Sign-off extracts each
+level again (``build/signoff/LEVEL/parasitics/CORNER.spef``), and the two
+differ: on the head's first 2,000 nets the sign-off's has a median 2%
+more resistance and 13% less capacitance, and on the engine's 281 clock
+nets 2% more resistance and 11% less capacitance. ``make
+flat-timing-signoff-rc`` (commit 16f35ed) runs the same script on
+sign-off's files, each corner with its own. It ran once, on the build of
+the release procedure (clean clone at commit 4f516de, record *Release
+runs*), after both levels' release runs, with ``--jobs 3 --threads 2``
+beside a power run of the engine and a DRC run; it took 13 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off's extraction
+     - Flow's extraction, same build
+     - Target
+   * - setup, func and bist at SS
+     - +27.7 ps (a head's lane multiplier)
+     - +20.1 ps (the same path)
+     - at least 0
+   * - setup, shift at SS
+     - +466.8 ps
+     - +456.4 ps
+     - at least 0
+   * - hold, every mode, SS / FF
+     - +37.3 / +19.1 ps (a scan hop in the engine's input stage)
+     - +36.4 / +19.4 ps
+     - at least 0
+   * - clock insertion, latest flop
+     - 504.0 ps
+     - 491.4 ps
+     - at most 590 ps
+   * - clock skew, every flop of both levels
+     - 54.2 ps
+     - 47.7 ps
+     - at most 100 ps
+   * - engine port to the head pins
+     - 280.6 to 305.2 ps (heads 3 and 7 latest)
+     - 274.1 to 290.9 ps
+     - at most 310 ps
+   * - spread of the eight head pins
+     - 24.6 ps
+     - 16.7 ps
+     - at most 25 ps
+   * - head pin to its flops, spread inside a head
+     - 198.6 to 199.1 ps, 29.5 ps
+     - 200.3 to 200.8 ps, 31.0 ps
+     - at most 250 ps, 50 ps
+
+The run passes every target, but on sign-off's extraction the clock
+reaches the two heads at the engine's east end (3 and 7) 14 ps later than
+on the flow's, so that the head pins spread 24.6 ps against the plan's
+split of 25 ps (DR-37), and the latest pin lies 4.8 ps inside its 310 ps.
+The specification's own limits, 590 ps of insertion and 100 ps of skew,
+keep 86 ps and 46 ps. The ten worst paths of each mode and list on
+sign-off's extraction are in ``runs/worst_paths_signoff_rc.tsv``, copied
+from that run's output; their classes are those of the flow's
+extraction: lane multipliers inside the heads at SS, a head's scan
+output into the engine's lockup latch (+59.5 ps) and ``out_ready`` into
+the output counters (+79.6 ps) outside them, and scan hops at FF.
+
+The timing views of both levels are still written from the flow's
+extraction; the engine's sign-off reads the heads through them. That is
+listed as a weakness in the README.

@@ -48,6 +48,28 @@ must while an item is open:
      - 11 min
      - each PASS
 
+The last lines of the two runs, from make's log:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1941 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   FAIL  drc          3 of 4 items passed, 3526 s
+         fail rule/M4.W.3: 13508 of 'M4 vertical width may not be an even
+         integer multiple of its minimum width' at (41.72, 169.25) in
+         mla_engine ... [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 3531 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL engine (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
 The engine's release verdict is FAIL and nothing else in it fails. The
 project's check that stands in for the 'tool:' row is ``make
 drc-macro-pins``, which passed on this run's markers: all 13,508 lie
