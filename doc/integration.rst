@@ -394,7 +394,11 @@ earliest and the latest arrival (106.6 ps) is not the skew, because it
 sets the earliest register under the early derate (0.95) against the
 latest under the late derate (1.05). The flat timing of both levels at SS
 gives 491.4 ps to the latest flop and 47.7 ps of skew over all flops
-(record *Own checks on the final layout*, section *Closing layout*).
+(record *Own checks on the final layout*, section *Closing layout*). The
+model and that figure come from the flow's extraction; on sign-off's own
+extraction the same flat timing gives 504.0 ps and 54.2 ps (same record,
+section *Flat timing on sign-off's extraction*), so allow about 13 ps
+more than the model's arcs where the chip's tree is balanced to them.
 
 Since the port budgets are measured from a register near the mean
 arrival, they hold as written when the chip's tree brings the clock to the

@@ -76,6 +76,17 @@ drc-macro-pins``, which passed on this run's markers: all 13,508 lie
 inside a memory's M4 supply pin inside a head. Sign-off 1.6d drew the
 same 13,508 markers as the earlier version, so the row is unchanged.
 
+The 'tool:' row was tried once more in another way on the same build: a
+copy of ``signoff/engine.toml`` outside the repository that also gives
+each memory's kit LEF in its ``[[macro]]`` at the engine, run with
+``--only macros,drc -j 6 --out build/signoff/engine-memlef``. Its macros
+check passed with the note that the memories are not placed at this
+level, so their views were not compared. It was stopped after 379 of the
+766 DRC windows, when those windows held the same 4,254 M4.W.3 markers
+as in the release run, and 23 markers of V4.M4.EN.1 that the release run
+does not have. Giving the LEF therefore does not let the check draw the
+memories inside the heads, and the configuration was left as it was.
+
 Every figure of both reports equals that of the runs at 3ce5cf3 below:
 head setup +24.7 ps (SS), hold +20.2 ps (FF), 99.04 mW, VSS drop 0.534%,
 mutants 26 of 30 and 17 of 20; engine setup +52.8 ps, hold +19.1 ps,
