@@ -136,15 +136,15 @@ A head's SRAMs draw 81.8 mW in the virus run's window, and its logic 17.2 mW.
 Figures
 -------
 
-The virus run's figures come from the power and IR checks of both levels
-on the closing layout (commit d5b3428, ``signoff run signoff/head.toml
---only power,ir -j 2`` and the same for the engine, each head counted at
-the head's power), and from the grid check (``make grid-drop``). The
-QK^T window's come from the first final layout (commit d6bbc6b): the
-head's run on that window (``-D window=qk``) and an engine run from a
-copy of its configuration with that window and the head's QK^T power.
-The record *Power-virus IR drop* has the whole table, drawn by ``make
-ir-table``, and the maps, drawn by ``make ir-maps``.
+Both windows' figures come from the build of the release procedure
+(commit 4f516de, tagged v1.0): the virus run's from the release runs of
+both levels inside ``make signoff``, each head counted at the head's
+power, and from the grid check (``make grid-drop``); the QK^T window's
+from the head's run on that window (``-D window=qk``) and an engine run
+from a copy of its configuration with that window and the head's QK^T
+power, on the same build. The record *Power-virus IR drop*, section
+*Release build*, has the whole table, drawn by ``scripts/ir_table.py``,
+and the maps, drawn by ``make ir-maps``.
 
 .. list-table::
    :header-rows: 1
@@ -161,12 +161,12 @@ ir-table``, and the maps, drawn by ``make ir-maps``.
      - 12.88 mV (2.04%)
    * - QK^T, 85,667.544 to 85,808.641 ns of the workload run
      - 99.29 mW
-     - 806.78 mW
+     - 806.72 mW
      - 10.32 mV (1.64%, VSS)
      - 12.90 mV (2.05%)
 
-The limit is 18.9 mV (3%). The two windows bind alike: the QK^T window,
-from the first final layout, reads 0.02 mV more. The spine's own cells
+The limit is 18.9 mV (3%). The two windows bind alike: the QK^T window
+reads 0.02 mV more. The spine's own cells
 draw about 12.4 mW.
 
 What could change the result

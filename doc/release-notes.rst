@@ -80,9 +80,14 @@ Known limits
 * The engine counts each head at a power copied from the head's own run
   (``power.macro_mw`` in ``signoff/engine.toml``), to be renewed whenever
   the head's power changes.
-* The engine's QK^T window figures come from the first final layout
-  (commit d6bbc6b); the head's, repeated on the release build, came out
-  the same.
+* The QK^T window's power and drop come from runs of the power and IR
+  checks alone on the release build, the engine's through a copy of its
+  configuration outside the repository (record *Power-virus IR drop*,
+  section *Release build*).
+* The timing views of both levels are written from the flow's extraction,
+  which differs from sign-off's own; on sign-off's extraction the flat
+  timing passes, but the eight head clock pins spread 24.6 ps against the
+  plan's 25 ps (design review DR-41).
 * The equivalence of the head's final netlist with its RTL is not a
   full proof: 383 of 44,145 compare points rest on 20,000 random cycles.
 * Four of the engine's thirty drawn mutants survive the design's own

@@ -114,5 +114,9 @@ voltage report holds only cell pins and one node a head.
    * - engine VDD, worst 6.51 mV
      - engine VSS, worst 6.88 mV
 
+The captions give the figures of the pictures as first drawn here. The
+pictures have since been drawn again from later runs, and now show the
+release build (record *Power-virus IR drop*, section *Release build*).
+
 Not run on the new grid: DRC (wide M8 and M9 straps and their via arrays
 are new shapes for the deck).

@@ -73,3 +73,7 @@ release-1.0-head,head,sign-off (make signoff with --release),"commit 4f516de (v1
 release-1.0-engine,engine,sign-off (make signoff with --release),"commit 4f516de (v1.0), clean clone, empty build, after the head's run",861.84,52.8,0.0,19.1,,13508 M4.W.3 markers on memory supply pins (766 windows),4178,84.4,release-1.0.rst,"SIGNOFF FAIL on the open 'tool:' drc row alone, as a release must; 29 pass, levels and record 20/20 included; 804.71 mW, IR 1.238%; 59 min at -j 12"
 release-1.0-scripts,both levels,final,"commit 4f516de (v1.0), clean clone, empty build",861.84,20.1,0.0,19.4,,,,,release-1.0.rst,"make signoff-scripts inside make signoff: every script PASS; flat setup +20.1 ps SS, hold +19.4 ps FF, insertion 491.4 ps, skew 47.7 ps; grid drop 1.101%; 11 min; make signoff in all 111 min 25 s"
 ci-4f516de,both levels,continuous integration (.ci/run),"commit 4f516de, clean clone, empty build",,,,,,,,,release-1.0.rst,"passed in 5168 s at CI's defaults (twelve jobs)"
+own-flat-signoff-rc,engine and heads flat,final,"commit 16f35ed script, 4f516de build, sign-off's parasitics",861.84,27.7,0.0,19.1,,,,,own-checks.rst,"PASS; insertion 504.0 ps, skew 54.2 ps; port to head pins 280.6 to 305.2 ps (310), spread 24.6 ps (25); head pin to flops up to 199.1 ps; 13 min"
+head-qk-4f516de,head,sign-off (--only power ir),"commit 4f516de build",197.64,,,,,,,,ir-virus.rst,"QK^T window of the workload run: 99.29 mW; VDD 3.14 mV, VSS 3.36 mV (0.534%); 26 min"
+engine-qk-4f516de,engine,sign-off (--only power ir),"commit 4f516de build, copy of the configuration",861.84,,,,,,,,ir-virus.rst,"QK^T window of the workload run, heads at 99.29 mW: 806.72 mW; VDD 1.199%, VSS 1.241%; table: binds by 0.02 mV, 12.90 mV at 1.25x against 18.90"
+engine-drc-memlef,engine,sign-off (--only macros drc),"commit 4f516de build, memories' LEF given at the engine",861.84,,,,,4254 M4.W.3 in 379 of 766 windows (stopped),,,release-1.0.rst,"same M4.W.3 markers as the release run in those windows, and 23 V4.M4.EN.1 more; the configuration left as it was"
