@@ -192,6 +192,19 @@ $(engine_STAMPS)/eco_views.done: $(engine_STAMPS)/eco.done flow/common/views.tcl
 	$(call record_commit,$@)
 	touch $@
 
+# The head's timing views again, each corner from the parasitics that the
+# head's sign-off run extracted, into a folder of their own; the engine's
+# sign-off reads them with -D head_views=build/head/views_signoff_rc
+HEAD_VIEWS_SIGNOFF_RC = $(head_WORK)/views_signoff_rc
+SIGNOFF_RC_CORNER_WC = SS
+SIGNOFF_RC_CORNER_TC = TT
+SIGNOFF_RC_CORNER_BC = FF
+.PHONY: head-views-signoff-rc
+head-views-signoff-rc:
+	$(foreach corner,$(VIEW_CORNERS),VIEWS_SPEF=$(abspath $(BUILD))/signoff/head/parasitics/$(SIGNOFF_RC_CORNER_$(corner)).spef \
+		VIEWS_OUT=$(abspath $(HEAD_VIEWS_SIGNOFF_RC)) $(head_FLOW) CORNER=$(corner) CORNERS= run \
+		RUN_SCRIPT=$(abspath flow/common/views_signoff_rc.tcl) RUN_LOG_NAME_STEM=9_views_signoff_rc_$(corner) &&) true
+
 .PHONY: engine-eco engine-eco-views
 engine-eco: $(engine_STAMPS)/eco.done
 engine-eco-views: $(engine_STAMPS)/eco_views.done

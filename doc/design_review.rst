@@ -418,8 +418,11 @@ sign-off's own parasitics on the build of the release procedure.
        ``make flat-timing-signoff-rc``, part of ``make signoff-scripts``,
        times both levels flat on sign-off's files. It passes, with 0.4 ps
        left on the pin spread. The views are still written from the
-       flow's extraction (a weakness in the README).
+       flow's extraction; ``make head-views-signoff-rc`` writes the
+       head's from sign-off's, and the engine's timing checks pass on
+       them too, with setup 3.3 ps better and hold unchanged.
      - ``make flat-timing-signoff-rc`` on the release build (record *Own
        checks on the final layout*, section *Flat timing on sign-off's
-       extraction*); ``tests/test_scripts.py`` (a missing corner's file,
-       seen failing on the old script).
+       extraction*, with the engine's timing on both sets of views);
+       ``tests/test_scripts.py`` (a missing corner's file, seen failing
+       on the old script).

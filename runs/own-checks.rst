@@ -669,5 +669,41 @@ output into the engine's lockup latch (+59.5 ps) and ``out_ready`` into
 the output counters (+79.6 ps) outside them, and scan hops at FF.
 
 The timing views of both levels are still written from the flow's
-extraction; the engine's sign-off reads the heads through them. That is
-listed as a weakness in the README.
+extraction, and the engine's sign-off reads the heads through them. To
+see what that hides, ``make head-views-signoff-rc`` (added after
+commit 1ac28a9) wrote the head's three views again on the same build, each from
+the parasitics that the head's release run extracted for its corner
+(``flow/common/views_signoff_rc.tcl``, into
+``build/head/views_signoff_rc``; 14 s), and the engine's timing checks
+ran on them: ``signoff run signoff/engine.toml --only slack,corners -D
+head_views=build/head/views_signoff_rc -j 4 --out
+build/signoff/engine-views-rc`` (2 minutes 45 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Head views from sign-off's extraction
+     - From the flow's (the release run)
+   * - head view's own worst slack, WC setup / BC hold, as the view
+       sessions print it
+     - +25.7 / +16.3 ps
+     - +19.8 / +11.5 ps
+   * - engine setup, func at SS (a head's scan output into the engine's
+       lockup latch)
+     - +56.0 ps
+     - +52.8 ps
+   * - engine hold, every mode at FF (a scan hop in the input stage)
+     - +19.1 ps
+     - +19.1 ps
+   * - the heads' minimum period arc at SS, as the engine's check reads it
+     - +25.7 ps
+     - +19.8 ps
+   * - slack and corners checks
+     - PASS, 63 and 14 items
+     - PASS, 63 and 14 items
+
+On sign-off's extraction the head's own slack is a few picoseconds
+better at each corner, the engine's worst setup 3.3 ps better, and its
+verdict and worst hold slack do not move. The release keeps the flow's
+views, which gave the lower setup slack here; both sets pass.

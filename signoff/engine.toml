@@ -5,6 +5,12 @@ design = "design.json"
 # longer than a block
 patience = 4
 
+# Folder of the head's timing views: the flow's, or with -D head_views=
+# build/head/views_signoff_rc those of make head-views-signoff-rc, written
+# from the head's sign-off extraction
+[vars]
+head_views = "build/head/results/asap7/head/base"
+
 # Modes, each with its own constraints
 [[mode]]
 name = "func"
@@ -52,7 +58,7 @@ load_ff = 10
 name = "mla_head"
 lef = "build/head/results/asap7/head/base/mla_head.lef"
 gds = "build/head/results/asap7/head/base/6_final.gds"
-lib = { slow = "build/head/results/asap7/head/base/mla_head_WC.lib", typical = "build/head/results/asap7/head/base/mla_head_TC.lib", fast = "build/head/results/asap7/head/base/mla_head_BC.lib" }
+lib = { slow = "${head_views}/mla_head_WC.lib", typical = "${head_views}/mla_head_TC.lib", fast = "${head_views}/mla_head_BC.lib" }
 
 # Memories inside every head, with the project's models
 [[macro]]
