@@ -48,11 +48,18 @@ $(BUILD)/engine/synth/mla_engine.v: $(ENGINE_RTL) design.json tools/synth.tcl \
 # The same check under the name that CI calls
 equivalence-head: eqcheck-head
 
+# The head's final netlist, clock tree and hold buffers included, against
+# its RTL, by the same job in a folder of its own
+.PHONY: equivalence-head-final
+equivalence-head-final:
+	$(MAKE) --no-print-directory eqcheck-head EQCHECK_NETLIST=$(SYNTH_HEAD_RESULTS)/6_final.v \
+		EQCHECK_DIR=$(BUILD)/head/eqcheck_final
+
 # Head netlist after global placement against its RTL
 # The placed netlist carries scan and the RVT cells of repair, so scan_en
 # is held low, scan_out is taken off both sides, and the RVT library is read
 EQCHECK_NETLIST ?= $(SYNTH_HEAD_RESULTS)/3_place.v
-EQCHECK_DIR = $(BUILD)/head/eqcheck
+EQCHECK_DIR ?= $(BUILD)/head/eqcheck
 eqcheck-head: $(EQCHECK_NETLIST) $(BUILD)/head/synth/mla_head.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
