@@ -707,3 +707,23 @@ On sign-off's extraction the head's own slack is a few picoseconds
 better at each corner, the engine's worst setup 3.3 ps better, and its
 verdict and worst hold slack do not move. The release keeps the flow's
 views, which gave the lower setup slack here; both sets pass.
+
+Equivalence of the head's final netlist
+---------------------------------------
+
+Sign-off's equivalence check of the head settles 383 of its 44,145
+compare points (in the drain's multipliers) by 20,000 random cycles, not
+by proof. The project's equivalence job, which CI runs on the placed
+head, was run on the head's final netlist (``6_final.v``: clock tree,
+hold buffers and scan included) of the release build: ``make
+equivalence-head-final`` in the clean clone of commit 4f516de, after the
+job's target was added (9 s). It proved the netlist equal to the RTL at
+all 2,256 of its compare points, with ``scan_en`` held at 0, ``scan_out``
+taken off both sides, the twelve memories compared at their pins and the
+registers left free (not paired one to one), and the job's checker
+accepted the certificate of the proof (``tools/README.rst``,
+Equivalence).
+
+Seen failing: the same job on a copy of that netlist in which one AND2
+(``_048468_``) was turned into an OR2 found the difference and exited 1
+(60 s). The job's messages are quoted in ``tools/README.rst``.

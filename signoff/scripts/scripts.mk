@@ -113,7 +113,7 @@ drc-macro-pins:
 signoff-scripts:
 	status=0; \
 	for target in flat-timing vt-mix scan-shift four-state bist-netlist grid-drop drc-macro-pins \
-			flat-timing-signoff-rc; do \
+			flat-timing-signoff-rc equivalence-head-final; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
