@@ -78,3 +78,4 @@ head-qk-4f516de,head,sign-off (--only power ir),"commit 4f516de build",197.64,,,
 engine-qk-4f516de,engine,sign-off (--only power ir),"commit 4f516de build, copy of the configuration",861.84,,,,,,,,ir-virus.rst,"QK^T window of the workload run, heads at 99.29 mW: 806.72 mW; VDD 1.199%, VSS 1.241%; table: binds by 0.02 mV, 12.90 mV at 1.25x against 18.90"
 engine-drc-memlef,engine,sign-off (--only macros drc),"commit 4f516de build, memories' LEF given at the engine",861.84,,,,,4254 M4.W.3 in 379 of 766 windows (stopped),,,release-1.0.rst,"same M4.W.3 markers as the release run in those windows, and 23 V4.M4.EN.1 more; the configuration left as it was"
 equiv-head-final,head,final,"commit 4f516de build, target of commit d2126f7",197.64,,,,,,,,own-checks.rst,"the equivalence job proves 6_final.v equal to the RTL at all 2256 compare points (scan_en 0, memories at their pins); a copy with one AND2 turned OR2 fails"
+ci-be201ce,both levels,continuous integration (.ci/run),"commit be201ce, clean clone, empty build, empty HOME",,,,,,,,,release-1.0.rst,"passed in 3158 s at CI's defaults (twelve jobs), on the release machine"
