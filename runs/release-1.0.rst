@@ -285,9 +285,9 @@ build folder, at its defaults: twelve jobs) passed at commit 4f516de in
 ``env HOME=/tmp/emptyhome .ci/run`` in a clean clone at commit be201ce
 (after the tag: the flat timing on sign-off's extraction and the head's
 views from it), with an empty build folder, passed in 3,158 s (52 minutes
-38 s) on the machine of the release procedure, alone but for two short
-runs of the head's equivalence job (9 s and 60 s, three and four
-threads) in its mutant step. Its tests (90), bench runs (the virus run
+38 s) on the machine of the release procedure, alone but for three short
+runs of the head's equivalence job during it (9 s, 60 s and 9 s, of
+three or four threads). Its tests (90), bench runs (the virus run
 released early failing as it must), function checks of both levels,
 layout and floorplan checks (the bad floorplan failing as it must), the
 equivalence of the placed head and the early checks all passed.
