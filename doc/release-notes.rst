@@ -88,9 +88,10 @@ Known limits
   which differs from sign-off's own; on sign-off's extraction the flat
   timing passes, but the eight head clock pins spread 24.6 ps against the
   plan's 25 ps (design review DR-41).
-* Sign-off's equivalence of the head's final netlist with its RTL is
-  not a full proof: 383 of 44,145 compare points rest on 20,000 random
-  cycles. The project's equivalence job proves the same netlist equal to
+* Sign-off's comparison of the head's synthesized netlist with its RTL
+  is not a full proof: 309 of 44,145 compare points rest on 20,000
+  random cycles (the final netlist is proved equal to the synthesized
+  one). The project's equivalence job proves the same netlist equal to
   the RTL, with ``scan_en`` held at 0 and the memories compared at their
   pins (``make equivalence-head-final``, after the tag).
 * Four of the engine's thirty drawn mutants survive the design's own

@@ -711,9 +711,11 @@ views, which gave the lower setup slack here; both sets pass.
 Equivalence of the head's final netlist
 ---------------------------------------
 
-Sign-off's equivalence check of the head settles 383 of its 44,145
-compare points (in the drain's multipliers) by 20,000 random cycles, not
-by proof. The project's equivalence job, which CI runs on the placed
+Sign-off proves the head's final netlist equal to its synthesized
+netlist, but its comparison of the synthesized netlist with the RTL
+(the rtl check) settles 309 of 44,145 compare points (in the drain's
+multipliers) by 20,000 random cycles, not by proof, in the release run
+(383 in the runs of the earlier version). The project's equivalence job, which CI runs on the placed
 head, was run on the head's final netlist (``6_final.v``: clock tree,
 hold buffers and scan included) of the release build: ``make
 equivalence-head-final`` in the clean clone of commit 4f516de, after the
