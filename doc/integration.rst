@@ -306,7 +306,10 @@ results of the checks below.
      - placement and routing of the level above
    * - ``top_WC.lib``, ``top_TC.lib``, ``top_BC.lib``
      - timing model in functional mode at SS (0.63 V, 100 C), TT (0.70 V,
-       25 C) and FF (0.77 V, 0 C)
+       25 C) and FF (0.77 V, 0 C), each written in a session of its own
+       from the flow's extraction (``top.spef``); sign-off's own
+       extraction gives the head's slack a few ps better (design review
+       DR-41, ``make head-views-signoff-rc``)
      - timing of the level above at each corner
    * - ``top.v``
      - final netlist with scan
