@@ -60,6 +60,9 @@ at 4f516de*):
   (1.101%) and the DRC markers on the memories' supply pins, which stands
   in for the 'tool:' row.
 
+Each level's ``signoff run --release`` was then made again on that
+build with its own ``--out``: the same verdicts and figures.
+
 CI passed at 4f516de in 5,168 s.
 
 Known limits

@@ -19,10 +19,8 @@ machine, ran one command:
 so that both levels' sign-off runs inside it were the release runs, in
 their default folders (``build/signoff/head`` and
 ``build/signoff/engine``), with the record check against the committed
-``runs/signoff.csv``. No separate ``--release`` run with its own
-``--out`` was made after it, since these were the same command on the
-same build. It took 111 minutes 25 s and ended with make's error, as it
-must while an item is open:
+``runs/signoff.csv``. It took 111 minutes 25 s and ended with make's
+error, as it must while an item is open:
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +67,22 @@ The last lines of the two runs, from make's log:
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF FAIL engine (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
+After it, from a second clone at 4f516de on the same build folder, each
+level's release run was made again with its own folder, one after the
+other:
+
+.. code-block:: text
+
+   signoff run signoff/head.toml -j 12 --release --out build/signoff/head-release
+       SIGNOFF PASS head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (30 min)
+   signoff run signoff/engine.toml -j 12 --release --out build/signoff/engine-release
+       FAIL  drc  3 of 4 items passed, 3353 s   (rule/M4.W.3: 13508 ..., open: tool: ...)
+       SIGNOFF FAIL engine (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults   (58 min)
+
+Their figures equal those of the runs inside ``make signoff``: head
+setup +24.7 ps, hold +20.2 ps, 99.04 mW; engine setup +52.8 ps, hold
++19.1 ps, 804.71 mW; record 19 of 19 and 20 of 20.
 
 The engine's release verdict is FAIL and nothing else in it fails. The
 project's check that stands in for the 'tool:' row is ``make

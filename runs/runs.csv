@@ -79,3 +79,5 @@ engine-qk-4f516de,engine,sign-off (--only power ir),"commit 4f516de build, copy 
 engine-drc-memlef,engine,sign-off (--only macros drc),"commit 4f516de build, memories' LEF given at the engine",861.84,,,,,4254 M4.W.3 in 379 of 766 windows (stopped),,,release-1.0.rst,"same M4.W.3 markers as the release run in those windows, and 23 V4.M4.EN.1 more; the configuration left as it was"
 equiv-head-final,head,final,"commit 4f516de build, target of commit d2126f7",197.64,,,,,,,,own-checks.rst,"the equivalence job proves 6_final.v equal to the RTL at all 2256 compare points (scan_en 0, memories at their pins); a copy with one AND2 turned OR2 fails"
 ci-be201ce,both levels,continuous integration (.ci/run),"commit be201ce, clean clone, empty build, empty HOME",,,,,,,,,release-1.0.rst,"passed in 3158 s at CI's defaults (twelve jobs), on the release machine"
+release-1.0-head-out,head,sign-off (--release --out build/signoff/head-release),"commit 4f516de (v1.0), the release build",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,release-1.0.rst,"SIGNOFF PASS, 29 checks, record 19/19; 30 min at -j 12"
+release-1.0-engine-out,engine,sign-off (--release --out build/signoff/engine-release),"commit 4f516de (v1.0), the release build",861.84,52.8,0.0,19.1,,13508 M4.W.3 markers on memory supply pins (766 windows),4178,84.4,release-1.0.rst,"SIGNOFF FAIL on the open 'tool:' drc row alone; 29 pass, levels and record 20/20; 58 min at -j 12"
