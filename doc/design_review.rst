@@ -192,7 +192,8 @@ Second review
      - A read in the data phase of a write to the same register returns
        the old value.
      - serious
-     - The written bytes of ``hwdata`` are forwarded into ``hrdata``.
+     - A read of CONFIG in the data phase of a write to it returns bits
+       7:0 of the written ``hwdata``.
      - ``ahb``.
    * - DR-26
      - The asynchronous assertion of the core reset reaches ``in_ready``

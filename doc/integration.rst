@@ -101,8 +101,7 @@ through one stage a column the other way. No ready signal crosses the spine.
 
 Here d is the number of cycles a head takes from its credit pin register to
 its ``res_valid`` register (1 in the quickest head). The pair command of a
-tile leaves the issue register one cycle before the first latent beat of
-that tile.
+tile leaves the issue register with the first latent beat of that tile.
 
 Credits
 -------
@@ -562,7 +561,9 @@ the spine.
        *IORA-MLA interface*
 
 Lower ``mbist_en`` to leave. ``mbist_done`` falls on the second ``clk``
-edge after it, and the results stay until the next run or core reset.
+edge after it, and the results stay until the next run or core reset. A
+core reset during BIST clears its results, and the run starts again from
+its beginning when the reset ends if ``mbist_en`` is still high.
 BIST overwrites every memory, so load the weights again afterwards.
 
 Supply drop

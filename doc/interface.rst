@@ -32,7 +32,7 @@ Clocks and resets
 
 A core reset clears the job, the scheduler, every head and both streams.
 Beats accepted before it are discarded, and no output beat is produced for
-them. The configuration registers are kept, because they are in the fabric
+them. STATUS.done, PAIRS and CYCLES read 0 after it. The configuration registers are kept, because they are in the fabric
 domain. ``rst_n`` is brought into ``clk`` by a two-stage synchronizer and
 then by two ordinary ``clk`` registers, so the reset seen by the logic
 both starts and ends on a ``clk`` edge. ``in_ready`` is low in every cycle
@@ -196,12 +196,14 @@ Input beats
      - QUERY
      - beat a, 0 to 31
      - query row r = a/2, dimensions 32(a mod 2) to 32(a mod 2)+31 of that
-       head; byte k in bits 8k+7:8k, INT8 of the row's MX block
+       head; byte k in bits 8k+7:8k, INT8 of the row's MX block. An element
+       q with block scale e is worth q x 2^(e - 127) (OCP MXINT8: q x 2^(e
+       - 133))
    * - 2
      - QSCALE
      - 0
-     - the head's 32 query block scales, E8M0; byte 2r+b in bits
-       8(2r+b)+7:8(2r+b) is the scale of row r, block b
+     - the head's 32 query block scales, E8M0, 0 to 254; byte 2r+b in
+       bits 8(2r+b)+7:8(2r+b) is the scale of row r, block b
    * - 3
      - WEIGHT
      - beat a, 0 to 511
@@ -212,7 +214,7 @@ Input beats
      - WSCALE
      - beat a, 0 to 31
      - group g = a/8, rows c = 32(a mod 8) to 32(a mod 8)+31; byte k is the
-       E8M0 scale of row c+k of group g
+       E8M0 scale of row c+k of group g, 0 to 254
 
 Groups are W_UK columns 0 to 31 (g = 0), W_UK columns 32 to 63 (g = 1),
 W_UV columns 0 to 31 (g = 2) and W_UV columns 32 to 63 (g = 3). Kinds 5 to
@@ -220,7 +222,8 @@ W_UV columns 0 to 31 (g = 2) and W_UV columns 32 to 63 (g = 3). Kinds 5 to
 
 The engine paces beats to each head's memory. A WEIGHT beat takes two
 cycles, QUERY and WSCALE beats take four, and LATENT and QSCALE beats one.
-``in_ready`` stays low for the extra cycles.
+A two-beat skid buffer at the port can take up to two beats ahead of this
+pacing, and ``in_ready`` then stays low for the extra cycles.
 
 Load WEIGHT and WSCALE beats only while no job runs (``STATUS.busy`` is 0).
 Send the WSCALE beats of one group in increasing order of ``in_addr``,
@@ -230,7 +233,7 @@ from them.
 A job of N query tiles (``CONFIG.tiles``) then takes, in this order, for
 each query tile i from 0 to N-1:
 
-1. latent tile i (128 LATENT beats),
+1. latent tile i (128 LATENT beats, in any order of ``in_addr``),
 2. for each head, the 32 QUERY beats and the QSCALE beat of query tile i,
    in any order of heads and beats,
 3. latent tiles 0, 1, ..., i-1.
@@ -253,8 +256,9 @@ without a transfer, and ``out_ready`` low loses no data.
 Registers
 ---------
 
-Every register is 32 bits wide at a word address. Reads of unmapped
-addresses return 0 and writes to them are ignored, both with OKAY.
+Every register is 32 bits wide at a word address. Bits outside the named
+fields read 0. Reads of unmapped addresses return 0 and writes to them are
+ignored, both with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -273,8 +277,8 @@ addresses return 0 and writes to them are ignored, both with OKAY.
      - CONFIG
      - RW
      - fabric
-     - bits 7:0 ``tiles``, query tiles in a job, 1 to 255 (0 is taken as
-       1); reset 1
+     - bits 7:0 ``tiles``, query tiles in a job, 1 to 255 (0 reads back
+       as 0 and is taken as 1); reset 1
    * - 0x008
      - STATUS
      - RO
@@ -285,7 +289,7 @@ addresses return 0 and writes to them are ignored, both with OKAY.
      - START
      - WO
      - core
-     - writing 1 to bit 0 starts a job; ignored while ``busy``
+     - writing 1 to bit 0 starts a job; ignored while ``busy``; reads 0
    * - 0x010
      - PAIRS
      - RO
@@ -323,7 +327,7 @@ STATUS bits are single-bit core values brought into ``hclk`` by
 synchronizers, so they lag the core by up to three ``hclk`` cycles.
 ``phase`` is head 0's attention phase in Gray code: 0 idle, 1 QK^T, 3
 softmax, 2 PV. ``done`` is set at the end of a job and cleared by the next
-START. Fabric-domain registers answer with no wait state. A core-domain
+START or a core reset. Fabric-domain registers answer with no wait state. A core-domain
 access holds ``hreadyout`` low until the core has answered.
 
 Where requests meet
@@ -334,9 +338,8 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A read in the data phase of a write to the same register
-     - The read returns the value just written. The written bytes of
-       ``hwdata`` are forwarded into ``hrdata``.
+   * - A read of CONFIG in the data phase of a write to it
+     - Returns bits 7:0 of the written ``hwdata``, with bits 31:8 at 0.
    * - A write to CONFIG during a job
      - Taken, and used by the next job. The running job keeps the value it
        copied at START.
@@ -347,7 +350,8 @@ Where requests meet
      - Two-cycle ERROR response. A write is dropped.
    * - A fabric reset during a core-domain access
      - The access is abandoned. The core finishes its half and the result
-       is discarded.
+       is discarded. A START so abandoned may or may not start a job, and
+       STATUS.busy shows which.
    * - A latent beat into a head while its expansion reads the other
        latent tile
      - Both proceed. The head buffers the write, so a tile is taken at one

@@ -49,7 +49,7 @@ Numerics
 The reference model in ``model/`` is bit-exact to this section. All
 integer arithmetic is two's complement, ``>>`` on a signed value is an
 arithmetic shift (rounds toward minus infinity), and E8M0 byte e stands for
-2^(e-127).
+2^(e-127) for e from 0 to 254; byte 255 (NaN in OCP MX) must not be sent.
 
 Weights
 ~~~~~~~
@@ -220,7 +220,7 @@ every output comes from a register.
    * - ``bc_pair_valid``, ``bc_pair_first``, ``bc_pair_last``,
        ``bc_pair_diag``
      - in
-     - the pair command, sent before the first beat of its latent tile:
+     - the pair command, sent with the first beat of its latent tile, or before it:
        first pair of a query tile, last pair of it, diagonal pair
    * - ``bc_credit_valid``, ``bc_credit_head[2:0]``
      - in
@@ -242,7 +242,7 @@ every output comes from a register.
    * - ``bist_fail[11:0]``
      - out
      - sticky fail flag of each memory, cleared by a ``bist_start`` of
-       element 0
+       element 0 and by ``rst_n``
    * - ``act_phase[1:0]``
      - out
      - attention phase, Gray code: 0 idle, 1 QK^T, 3 softmax, 2 PV
@@ -715,8 +715,9 @@ and 0xFF, background 1 writes 0x55 and 0xAA, in every byte of the word. A
 read is compared two cycles after it is issued, and a mismatch sets the
 memory's fail flag. ``bist_start`` of element 0 clears the flags.
 ``bist_done`` falls two cycles after ``bist_start`` at the head pin and
-rises when every wrapper has compared its last read, D + 6 or 2D + 6
-cycles after ``bist_start``.
+rises when every wrapper has compared its last read, D + 5 cycles after
+``bist_start`` for element 0, 2D + 6 for elements 1 to 4 and D + 7 for
+element 5.
 
 .. list-table::
    :header-rows: 1
@@ -729,8 +730,8 @@ cycles after ``bist_start``.
    * - 0
      - up
      - w0
-     - 262
-     - 134
+     - 261
+     - 133
    * - 1
      - up
      - r0, w1
@@ -754,8 +755,8 @@ cycles after ``bist_start``.
    * - 5
      - up
      - r0
-     - 262
-     - 134
+     - 263
+     - 135
 
 The 256-word memories set the pace, so one background takes 2,596 cycles
 at the head and the whole test 5,192 cycles (5.8 us), plus the BIST
