@@ -122,7 +122,7 @@ stall the spine.
      - ``lat_free``
    * - query memory
      - 1 a head
-     - by the 33rd QUERY or QSCALE beat of a head
+     - by the last of a head's 32 QUERY beats and its QSCALE beat
      - ``qry_free``
    * - output FIFO entry
      - 8
@@ -245,10 +245,15 @@ Clock-domain crossings
      - held in ``u_bridge`` while ``ack`` is high
    * - ``clk``
      - ``hclk``
-     - core reset, core half reset, ``busy``, ``done``, ``mbist_done``,
-       ``mbist_fail``, head 0 ``act_phase`` (Gray code)
+     - core reset, core half reset, head 0 ``act_phase`` (Gray code)
      - synchroniser
      - ``u_ahb.u_status_sync``
+   * - ``clk``
+     - ``hclk``
+     - the pairs ``busy`` and ``done``, ``mbist_done`` and ``mbist_fail``
+     - synchroniser, then each pair taken once it reads the same on two
+       ``hclk`` edges
+     - ``u_ahb.u_status_sync``, ``u_ahb.job_bits``, ``u_ahb.bist_bits``
    * - port
      - both
      - ``scan_en``, ``mbist_en``
@@ -279,7 +284,12 @@ Integration notes
   ``rst_n`` high.
 - Latent beats that arrive while no job runs, or after the last pair of a
   job has been sent, are accepted and dropped, so a wrong stream never stops
-  the engine.
+  the engine. The same holds for a 33rd QUERY or a second QSCALE beat of a
+  head in one query tile, and for a query beat to a full query memory whose
+  release still waits for the last latent tile of its query tile. Such a
+  beat would otherwise wait for a release that depends on beats behind it.
+  A query beat to a full memory whose last latent tile is in waits for
+  ``qry_free``.
 
 Hand-off
 --------
@@ -555,7 +565,9 @@ the spine.
    * - ``mbist_fail``
      - high if any memory failed, valid with ``mbist_done``
    * - STATUS bits 3 and 4
-     - ``bist_done`` and ``bist_fail``, up to three ``hclk`` cycles later
+     - ``bist_done`` and ``bist_fail``, up to five ``hclk`` cycles later and
+       always from one ``clk`` cycle, so the read that first shows
+       ``bist_done`` gives the run's ``bist_fail``
    * - BIST_FAIL0 to BIST_FAIL3
      - one flag for each memory, 12 for each head, numbered as in
        *IORA-MLA interface*

@@ -323,8 +323,13 @@ ignored, both with OKAY.
      - core
      - heads 6 and 7
 
-STATUS bits are single-bit core values brought into ``hclk`` by
-synchronizers, so they lag the core by up to three ``hclk`` cycles.
+STATUS shows core values brought into ``hclk`` by synchronizers.
+``core_reset`` and ``phase`` lag the core by up to three ``hclk`` cycles
+and the other bits by up to five. ``busy`` and ``done`` always come from
+one core cycle, and so do ``bist_done`` and ``bist_fail``. The read that
+first shows ``bist_done`` at 1 therefore gives the run's ``bist_fail``. No
+read shows ``busy`` and ``done`` both at 1, and none shows both at 0 after
+a read has shown ``busy`` at 1, until the next core reset.
 ``phase`` is head 0's attention phase in Gray code: 0 idle, 1 QK^T, 3
 softmax, 2 PV. ``done`` is set at the end of a job and cleared by the next
 START or a core reset. Fabric-domain registers answer with no wait state. A core-domain

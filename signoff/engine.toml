@@ -116,8 +116,13 @@ reason = "head 0's attention phase for STATUS, two bits in Gray code that change
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.rst_port_n", "u_bridge.bridge_reset", "u_sched.busy", "u_sched.done", "u_bist.mbist_done", "u_bist.mbist_fail"]
-reason = "single status bits of the core, brought into hclk for STATUS by two-flop synchronizers"
+from = ["u_reset.rst_port_n", "u_bridge.bridge_reset"]
+reason = "the core reset and the core half's reset, single bits that the fabric half uses alone, each through a two-flop synchronizer into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sched.busy", "u_sched.done", "u_bist.mbist_done", "u_bist.mbist_fail"]
+reason = "two pairs of STATUS bits, busy with done and mbist_done with mbist_fail, each pair changing on one clk edge; every bit passes a two-flop synchronizer, and the fabric half takes a pair into STATUS only once it has read the same on two successive hclk edges, because the one-clk-period bound on these wires keeps the bits of a pair within one hclk edge of each other"
 
 [[crossing]]
 scheme = "qualified"

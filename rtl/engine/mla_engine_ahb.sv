@@ -87,6 +87,32 @@ module mla_engine_ahb (
           bridge_reset_sync, rst_port_sync_n})
   );
 
+  // Take each pair of status bits that change on one clk edge (busy and
+  // done, bist_done and bist_fail) only once the pair has read the same on
+  // two hclk edges. The bits of a pair pass their synchronizers at most one
+  // edge apart, so a read never shows one bit of a pair changed and not
+  // the other.
+  logic [1:0] job_sync;
+  logic [1:0] job_last;
+  logic [1:0] job_bits;
+  logic [1:0] bist_sync;
+  logic [1:0] bist_last;
+  logic [1:0] bist_bits;
+
+  assign job_sync = {done_sync, busy_sync};
+  assign bist_sync = {mbist_fail_sync, mbist_done_sync};
+
+  always_ff @(posedge hclk) begin
+    job_last <= job_sync;
+    bist_last <= bist_sync;
+    if (job_sync == job_last) begin
+      job_bits <= job_sync;
+    end
+    if (bist_sync == bist_last) begin
+      bist_bits <= bist_sync;
+    end
+  end
+
   logic core_reset;
   logic handshake_reset;
 
@@ -112,8 +138,7 @@ module mla_engine_ahb (
   assign address_valid = hsel & htrans[1] & hready;
   assign word = haddr[11:2];
   assign core_word = word >= WORD_CORE_FIRST && word <= WORD_CORE_LAST;
-  assign status_value = {25'd0, phase_sync, mbist_fail_sync, mbist_done_sync,
-                         done_sync, busy_sync, core_reset};
+  assign status_value = {25'd0, phase_sync, bist_bits, job_bits, core_reset};
 
   // Forward the data of a CONFIG write to a read right behind it
   always_comb begin

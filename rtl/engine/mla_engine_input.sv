@@ -136,8 +136,10 @@ module mla_engine_input (
   logic [6:0] latent_beat;
   logic [1:0] latent_credit;
   logic [7:0] query_full;
+  logic [7:0] release_owed;
   logic       send;
   logic       pair_send;
+  logic [7:0] query_room;
 
   // Pick what to do with it
   always_comb begin
@@ -161,9 +163,14 @@ module mla_engine_input (
           end
         end
         KIND_QUERY, KIND_QSCALE: begin
+          // A beat for a full query memory waits only if the pair that
+          // frees it is already in. Otherwise it is dropped, because its
+          // release may depend on latent beats queued behind it.
           if (!query_full[beat_head]) begin
             take = 1'b1;
-            send = 1'b1;
+            send = query_room[beat_head];
+          end else if (!release_owed[beat_head]) begin
+            take = 1'b1;
           end
         end
         KIND_WEIGHT, KIND_WSCALE: begin
@@ -247,32 +254,67 @@ module mla_engine_input (
     end
   end
 
-  // Mark a query memory full after 33 beats
-  logic [5:0] query_count [8];
+  // Track the last latent beat of each tile and whether its pair ends a
+  // query tile
+  logic tile_last;
+  logic tile_end;
+
+  assign tile_end = send && beat_kind == KIND_LATENT && tile_active && latent_beat == 7'd127;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      tile_last <= 1'b0;
+    end else if (pair_send) begin
+      tile_last <= pair_last;
+    end
+  end
+
+  // Fill each query memory with 32 QUERY beats and one QSCALE beat. Extra
+  // beats of either kind are dropped, so the head always counts a full tile.
+  logic [5:0] query_beats [8];
+  logic [7:0] scale_taken;
 
   for (genvar head = 0; head < 8; head++) begin : g_query
-    logic query_beat;
+    logic       query_beat;
+    logic       scale_beat;
+    logic [2:0] owed;
 
-    assign query_beat = send && beat_head == 3'(head)
-                     && (beat_kind == KIND_QUERY || beat_kind == KIND_QSCALE);
+    assign query_beat = send && beat_head == 3'(head) && beat_kind == KIND_QUERY;
+    assign scale_beat = send && beat_head == 3'(head) && beat_kind == KIND_QSCALE;
+    assign query_full[head] = query_beats[head] == 6'd32 && scale_taken[head];
+    assign query_room[head] = (beat_kind == KIND_QUERY) ? query_beats[head] != 6'd32 : !scale_taken[head];
 
     always_ff @(posedge clk) begin
-      if (!rst_core_n) begin
-        query_count[head] <= '0;
-      end else if (query_beat) begin
-        query_count[head] <= (query_count[head] == 6'd32) ? 6'd0 : query_count[head] + 6'd1;
+      if (!rst_core_n || qry_free[head]) begin
+        query_beats[head] <= '0;
+        scale_taken[head] <= 1'b0;
+      end else begin
+        if (query_beat) begin
+          query_beats[head] <= query_beats[head] + 6'd1;
+        end
+        if (scale_beat) begin
+          scale_taken[head] <= 1'b1;
+        end
       end
     end
 
+    // Count the query tiles whose last latent tile is in and whose memory
+    // the head has not yet released. Tiles ahead of the heads' attention
+    // are bounded by two latent and two key/value buffers, so three bits
+    // are enough.
     always_ff @(posedge clk) begin
       if (!rst_core_n) begin
-        query_full[head] <= 1'b0;
-      end else if (query_beat && query_count[head] == 6'd32) begin
-        query_full[head] <= 1'b1;
-      end else if (qry_free[head]) begin
-        query_full[head] <= 1'b0;
+        owed <= '0;
+      end else begin
+        owed <= owed + {2'd0, tile_end && tile_last} - {2'd0, qry_free[head]};
       end
     end
+
+    assign release_owed[head] = owed != 3'd0;
+
+    // Check the bound of the count
+    owed_bounded : assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
+      !(owed == 3'd7 && tile_end && tile_last) && !(owed == 3'd0 && qry_free[head]));
   end
 
   // Issue register
