@@ -26,6 +26,9 @@ def main():
     parser.add_argument("--define", nargs="*", default=[], help="macros defined for the bench, such as VIRUS_CENSUS")
     parser.add_argument("--plusargs", nargs="*", default=[],
                         help="plusargs put ahead of every selected run's own, so that they take precedence")
+    parser.add_argument("--swap", action="append", default=[], metavar="DESIGN=MODEL",
+                        help="replace a design file of the list by a simulation model, such as "
+                             "rtl/common/mla_sync.sv=tb/models/mla_sync_jitter.sv")
     args = parser.parse_args()
 
     # Collect the sources, the memory models and the kit's cells
@@ -39,6 +42,21 @@ def main():
             print(f"bench_sim: no file matches {pattern}")
             return 1
         sources += [pathlib.Path(name) for name in matches]
+
+    # Put each model in the place of the design file it stands for
+    for swap in args.swap:
+        design_name, _, model_name = swap.partition("=")
+        design_file = (ROOT / design_name).resolve()
+        model_file = (ROOT / model_name).resolve()
+        listed = [path.resolve() for path in sources]
+        if design_file not in listed:
+            print(f"bench_sim: cannot swap {design_name}: it is not in the file list")
+            return 1
+        if not model_name or not model_file.is_file():
+            print(f"bench_sim: cannot swap {design_name}: no model file {model_name}")
+            return 1
+        sources[listed.index(design_file)] = model_file
+        print(f"bench_sim: {design_name} replaced by {model_name}", flush=True)
     files = [path for path in cell_models.kit_models(out / "cells") if "empty" not in path.name] + sources
     listing = out / "files.f"
     listing.write_text("".join(f"{path}\n" for path in files))
