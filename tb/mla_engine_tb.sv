@@ -112,6 +112,7 @@ module mla_engine_tb;
 
   // error count and verdict
   int errors = 0;
+  int status_reads = 0;
   int ahb_trace = 0;
   initial begin
     void'($value$plusargs("ahb_trace=%d", ahb_trace));
@@ -126,6 +127,7 @@ module mla_engine_tb;
   endfunction
 
   task automatic finish_run();
+    progress($sformatf("%0d reads of STATUS checked", status_reads));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -183,9 +185,15 @@ module mla_engine_tb;
   real ready_high_ns = 0.0;
   real rst_n_change_ns = 0.0;
   logic rst_n_before = 1'b0;
+  // STATUS shows a job from its start until the next core reset
+  bit job_seen = 1'b0;
+
   function automatic void set_rst_n(input logic value);
     rst_n = value;
     rst_n_change_ns = $realtime;
+    if (!value) begin
+      job_seen = 1'b0;
+    end
   endfunction
 
   // an rst_n change that lands on a clk edge counts from the next edge
@@ -382,18 +390,19 @@ module mla_engine_tb;
 
   // AHB-Lite master
   localparam int XferMax = 40;
-  logic xfer_sel [XferMax];
-  logic [1:0] xfer_trans [XferMax];
-  logic xfer_write [XferMax];
-  logic [2:0] xfer_size [XferMax];
-  logic [11:0] xfer_addr [XferMax];
-  logic [31:0] xfer_wdata [XferMax];
-  logic [31:0] xfer_rdata [XferMax];
-  logic xfer_resp [XferMax];
-  int xfer_waits [XferMax];
-  real xfer_taken_ns [XferMax];
-  int xfer_error_waits [XferMax];
-  logic xfer_last_wait_error [XferMax];
+  localparam int XferSlots = XferMax + 2;
+  logic xfer_sel [XferSlots];
+  logic [1:0] xfer_trans [XferSlots];
+  logic xfer_write [XferSlots];
+  logic [2:0] xfer_size [XferSlots];
+  logic [11:0] xfer_addr [XferSlots];
+  logic [31:0] xfer_wdata [XferSlots];
+  logic [31:0] xfer_rdata [XferSlots];
+  logic xfer_resp [XferSlots];
+  int xfer_waits [XferSlots];
+  real xfer_taken_ns [XferSlots];
+  int xfer_error_waits [XferSlots];
+  logic xfer_last_wait_error [XferSlots];
   int xfer_count = 0;
   bit xfer_release_reset = 1'b0;
   int xfer_abandon_slot = -1;
@@ -404,11 +413,50 @@ module mla_engine_tb;
   int ahb_wait_limit = 300;
   event address_event;
 
+  // STATUS watch: reads of STATUS, one a cycle behind the list, until a bit
+  // reads a value or the limit is reached
+  int watch_limit = 0;
+  int watch_issued = 0;
+  int watch_bit = 0;
+  logic watch_value = 1'b0;
+  bit watch_met = 1'b0;
+  logic [31:0] watch_read = '0;
+
+  // STATUS rules, for every read of STATUS. A read gives bist_done with the
+  // bist_fail of the same BIST run, and busy with done as the core held
+  // them. A job counts as started once a read out of core reset shows it.
+  int bist_expected = -1;
+
+  function automatic void check_status_read(input logic [31:0] value);
+    status_reads++;
+    if (value[StatusBusy] === 1'b1 && value[StatusDone] === 1'b1) begin
+      fail($sformatf("STATUS %08h reads busy and done together", value));
+    end
+    if (job_seen && value[StatusBusy] === 1'b0 && value[StatusDone] === 1'b0) begin
+      fail($sformatf("STATUS %08h reads neither busy nor done after a job started", value));
+    end
+    if (rst_n === 1'b1 && value[StatusCoreReset] === 1'b0
+        && (value[StatusBusy] === 1'b1 || value[StatusDone] === 1'b1)) begin
+      job_seen = 1'b1;
+    end
+    if (value[StatusBistDone] === 1'b1) begin
+      if (bist_expected < 0) begin
+        fail($sformatf("STATUS %08h reads bist_done with no BIST run", value));
+      end else if (value[StatusBistFail] !== 1'(bist_expected)) begin
+        fail($sformatf("STATUS %08h reads bist_done with bist_fail %b, but the run's result is %0d",
+                       value, value[StatusBistFail], bist_expected));
+      end
+    end
+  endfunction
+
   function automatic void xfer_clear();
     xfer_count = 0;
     xfer_release_reset = 1'b0;
     xfer_abandon_slot = -1;
     xfer_abandon_waits = 0;
+    watch_limit = 0;
+    watch_issued = 0;
+    watch_met = 1'b0;
   endfunction
 
   function automatic void xfer_add(input logic [1:0] trans, input logic write, input logic [11:0] address,
@@ -427,6 +475,35 @@ module mla_engine_tb;
     if (xfer_rdata[slot] !== expected) begin
       fail($sformatf("%s gave %08h, expected %08h", what, xfer_rdata[slot], expected));
     end
+  endfunction
+
+  // Take the next transfer of the list, else the next read of the watch
+  function automatic int next_transfer(inout int next);
+    int slot;
+    if (next < xfer_count) begin
+      next++;
+      return next - 1;
+    end
+    if (watch_met || watch_issued >= watch_limit) begin
+      return -1;
+    end
+
+    // The two watch slots alternate, since one read is in its data phase
+    // while the next is in its address phase.
+    slot = XferMax + watch_issued % 2;
+    watch_issued++;
+    xfer_sel[slot] = 1'b1;
+    xfer_trans[slot] = TransNonseq;
+    xfer_write[slot] = 1'b0;
+    xfer_size[slot] = 3'b010;
+    xfer_addr[slot] = AddrStatus;
+    xfer_wdata[slot] = '0;
+    xfer_waits[slot] = 0;
+    xfer_error_waits[slot] = 0;
+    xfer_last_wait_error[slot] = 1'b0;
+    xfer_resp[slot] = 1'b0;
+    xfer_rdata[slot] = '0;
+    return slot;
   endfunction
 
   function automatic void drive_address(input int slot);
@@ -511,9 +588,8 @@ module mla_engine_tb;
     if (xfer_release_reset) begin
       hresetn = 1'b1;
     end
-    drive_address(0);
-    address_slot = 0;
-    next = 1;
+    address_slot = next_transfer(next);
+    drive_address(address_slot);
     -> address_event;
     ready = hreadyout;
     response = hresp;
@@ -557,6 +633,14 @@ module mla_engine_tb;
         xfer_rdata[data_slot] = read_data;
         xfer_resp[data_slot] = response;
         check_transfer(data_slot);
+        if (xfer_sel[data_slot] && xfer_trans[data_slot][1] && !xfer_write[data_slot]
+            && xfer_addr[data_slot][11:2] == AddrStatus[11:2] && response === 1'b0) begin
+          check_status_read(read_data);
+        end
+        if (data_slot >= XferMax && !watch_met) begin
+          watch_read = read_data;
+          watch_met = read_data[watch_bit] === watch_value;
+        end
         if (ahb_trace) begin
           progress($sformatf("bus: htrans %0d hsel %0b %s %03h data %08h hresp %b after %0d waits", xfer_trans[data_slot],
                              xfer_sel[data_slot], xfer_write[data_slot] ? "write" : "read", xfer_addr[data_slot],
@@ -576,14 +660,8 @@ module mla_engine_tb;
         xfer_abandoned = 1'b1;
         return;
       end
-      if (next < xfer_count) begin
-        drive_address(next);
-        address_slot = next;
-        next++;
-      end else begin
-        drive_address(-1);
-        address_slot = -1;
-      end
+      address_slot = next_transfer(next);
+      drive_address(address_slot);
       ready = hreadyout;
       response = hresp;
       read_data = hrdata;
@@ -658,14 +736,51 @@ module mla_engine_tb;
     end
   endtask
 
+  // Run the transfer list, then read STATUS once a cycle until the bit
+  // reads the value
+  task automatic watch_status(input int bit_index, input logic value, input int limit);
+    watch_bit = bit_index;
+    watch_value = value;
+    watch_limit = limit;
+    ahb_run();
+    status_value = watch_read;
+    status_phase = status_value[6:5];
+  endtask
+
   task automatic wait_status(input int bit_index, input logic value, input int limit, input string what);
-    for (int i = 0; i < limit; i++) begin
-      read_status();
-      if (status_value[bit_index] === value) begin
-        return;
-      end
+    xfer_clear();
+    watch_status(bit_index, value, limit);
+    if (!watch_met) begin
+      fail($sformatf("%s: STATUS bit %0d did not become %b in %0d reads (STATUS %08h)",
+                     what, bit_index, value, limit, status_value));
     end
-    fail($sformatf("%s: STATUS bit %0d did not become %b (STATUS %08h)", what, bit_index, value, status_value));
+  endtask
+
+  // Write START with reads of STATUS right behind it, so that the cycle
+  // in which done falls and busy rises is read
+  task automatic start_watch(input string what);
+    xfer_clear();
+    xfer_add(TransNonseq, 1'b1, AddrStart, 32'h1);
+    watch_status(StatusBusy, 1'b1, 60);
+    if (xfer_resp[0] !== 1'b0) begin
+      fail($sformatf("%s: write of START got ERROR", what));
+    end
+    if (!watch_met) begin
+      fail($sformatf("%s: STATUS.busy did not rise in 60 reads (STATUS %08h)", what, status_value));
+    end
+  endtask
+
+  // Read STATUS once a cycle from the last output beats of a job until done
+  // shows, so that the cycle in which busy falls and done rises is read
+  bit job_end_watched = 1'b0;
+
+  task automatic watch_job_end();
+    if (job_end_watched || out_expected - out_index > 16) begin
+      return;
+    end
+    job_end_watched = 1'b1;
+    xfer_clear();
+    watch_status(StatusDone, 1'b1, 4000);
   endtask
 
   // input stream
@@ -813,7 +928,7 @@ module mla_engine_tb;
 
   task automatic wait_core_ready();
     wait (rst_n && edges_after_reset >= 6);
-    wait_status(StatusCoreReset, 1'b0, 100, "leaving core reset");
+    wait_status(StatusCoreReset, 1'b0, 300, "leaving core reset");
     repeat (4) @(posedge clk);
   endtask
 
@@ -857,8 +972,7 @@ module mla_engine_tb;
 
   task automatic start_job(input int job_tiles);
     expect_write(AddrConfig, job_tiles, "CONFIG");
-    expect_write(AddrStart, 32'h1, "START");
-    wait_status(StatusBusy, 1'b1, 20, "job start");
+    start_watch("job start");
     progress($sformatf("job of %0d query tiles started", job_tiles));
   endtask
 
@@ -870,6 +984,7 @@ module mla_engine_tb;
     out_index = 0;
     out_mismatches = 0;
     out_expected = n_out;
+    job_end_watched = 1'b0;
     stream_start(n_load, n_load + n_stream);
     polls = 0;
     seen = '{-1, -1, -1, -1};
@@ -877,6 +992,7 @@ module mla_engine_tb;
     while (out_index < out_expected && !ahb_hung) begin
       read_status();
       polls++;
+      watch_job_end();
 
       // stop a job that no longer moves
       if (seen[0] != stream_next || seen[1] != out_index || seen[2] != int'(pairs_value) || seen[3] != int'(status_phase)) begin
@@ -928,7 +1044,7 @@ module mla_engine_tb;
   task automatic finish_job(input int job_tiles);
     logic [31:0] cycles;
     logic response;
-    wait_status(StatusDone, 1'b1, 200, "job end");
+    wait_status(StatusDone, 1'b1, 600, "job end");
     if (status_value[StatusBusy] !== 1'b0) begin
       fail("STATUS.busy still set after the job");
     end
@@ -1602,20 +1718,25 @@ module mla_engine_tb;
 
   // test: sparse and one_tile, with light flow control
   task automatic test_plain(input int gaps, input int mode, input bit restart);
+    int jobs;
+    jobs = 1;
+    void'($value$plusargs("jobs=%d", jobs));
     load_case();
     init_run(1'b0);
     load_weights();
-    start_job(tiles);
     gap_percent = gaps;
     out_mode = mode;
-    run_job();
-    finish_job(tiles);
+    for (int job = 0; job < jobs; job++) begin
+      progress($sformatf("job %0d of %0d", job + 1, jobs));
+      start_job(tiles);
+      run_job();
+      finish_job(tiles);
+    end
 
     // the next START clears done and begins a new count
     if (restart) begin
       progress("starting the next job");
-      expect_write(AddrStart, 32'h1, "START after a job");
-      wait_status(StatusBusy, 1'b1, 20, "second job start");
+      start_watch("START after a job");
       if (status_value[StatusDone] !== 1'b0) begin
         fail($sformatf("STATUS.done still set after the next START (STATUS %08h)", status_value));
       end
@@ -1766,7 +1887,7 @@ module mla_engine_tb;
     expect_write(AddrStart, 32'h1, "START");
     start_taken_ns = xfer_taken_ns[0];
     check_cycles_count();
-    wait_status(StatusBusy, 1'b1, 20, "job start");
+    wait_status(StatusBusy, 1'b1, 60, "job start");
     repeat (20) @(posedge hclk);
     ahb_read(AddrCycles, cycles_before, response);
     expect_write(AddrStart, 32'h1, "START while busy");
@@ -1785,7 +1906,7 @@ module mla_engine_tb;
     // core-domain access while the core is in reset
     progress("core-domain access in core reset");
     core_reset_assert();
-    wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+    wait_status(StatusCoreReset, 1'b1, 60, "core reset");
     expect_error(1'b0, AddrPairs, "core reset");
     expect_error(1'b0, AddrCycles, "core reset");
     expect_error(1'b1, AddrStart, "core reset");
@@ -1823,7 +1944,7 @@ module mla_engine_tb;
 
     // offer the first weight beat while the core is still in reset
     stream_start(0, n_load);
-    wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+    wait_status(StatusCoreReset, 1'b1, 60, "core reset");
     expect_error(1'b0, AddrPairs, "core reset");
     expect_error(1'b1, AddrStart, "core reset");
     repeat (40) @(posedge clk);
@@ -1864,7 +1985,7 @@ module mla_engine_tb;
     repeat (3) @(posedge clk);
     out_expected = out_index;
     out_mode = 1;
-    wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+    wait_status(StatusCoreReset, 1'b1, 60, "core reset");
     expect_error(1'b0, AddrCycles, "core reset");
     repeat (30) @(posedge clk);
     progress($sformatf("in_ready low from edge %0d, out_valid low from edge %0d of the reset",
@@ -1963,8 +2084,10 @@ module mla_engine_tb;
     expect_read(AddrConfig, 32'h1, "CONFIG after hresetn");
 
     // the job keeps its own copy of CONFIG
+    job_end_watched = 1'b0;
     while (out_index < out_expected && !ahb_hung) begin
       read_status();
+      watch_job_end();
     end
     wait (!stream_busy);
     if (stream_next != n_load + n_stream) begin
@@ -2012,7 +2135,7 @@ module mla_engine_tb;
 
     // close the reset and check that no job was left behind
     repeat ($urandom_range(30, 10)) @(posedge clk);
-    wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+    wait_status(StatusCoreReset, 1'b1, 60, "core reset");
     expect_error(1'b0, AddrCycles, "access in core reset");
     core_reset_release();
     wait_core_ready();
@@ -2051,7 +2174,7 @@ module mla_engine_tb;
       @(posedge clk);
       #(Skew);
       set_rst_n(1'b0);
-      wait_status(StatusCoreReset, 1'b1, 20, "core reset");
+      wait_status(StatusCoreReset, 1'b1, 60, "core reset");
       fork
         begin
           xfer_clear();
@@ -2096,19 +2219,28 @@ module mla_engine_tb;
   endtask
 
   // test: bist, bist_fault and bist_fault_all
-  task automatic test_bist(input bit faulty);
+  task automatic bist_run(input bit faulty, input int run, input int runs);
     logic [31:0] expected;
     int cycles;
-    init_run(1'b0);
-    progress("BIST started");
+    progress($sformatf("BIST run %0d of %0d started", run + 1, runs));
     @(posedge clk);
     #(Skew);
     mbist_en <= 1'b1;
+
+    // count cycles at the port while STATUS is read once a cycle
     cycles = 0;
-    while (mbist_done !== 1'b1 && cycles < 400000) begin
-      @(posedge clk);
-      cycles++;
-    end
+    fork
+      begin
+        while (mbist_done !== 1'b1 && cycles < 400000) begin
+          @(posedge clk);
+          cycles++;
+        end
+      end
+      begin
+        xfer_clear();
+        watch_status(StatusBistDone, 1'b1, 240000);
+      end
+    join
     if (mbist_done !== 1'b1) begin
       fail("mbist_done never rose");
       return;
@@ -2117,8 +2249,9 @@ module mla_engine_tb;
     if (mbist_fail !== faulty) begin
       fail($sformatf("mbist_fail is %b, expected %b", mbist_fail, faulty));
     end
-    wait_status(StatusBistDone, 1'b1, 20, "BIST done");
-    if (status_value[StatusBistFail] !== faulty) begin
+    if (!watch_met) begin
+      fail($sformatf("STATUS.bist_done did not rise (STATUS %08h)", status_value));
+    end else if (status_value[StatusBistFail] !== faulty) begin
       fail($sformatf("STATUS.bist_fail is %b, expected %b", status_value[StatusBistFail], faulty));
     end
     for (int i = 0; i < 4; i++) begin
@@ -2134,16 +2267,42 @@ module mla_engine_tb;
     if (mbist_done !== 1'b1 || mbist_fail !== faulty) begin
       fail("mbist_done or mbist_fail changed while mbist_en was high");
     end
-    @(posedge clk);
-    #(Skew);
-    mbist_en <= 1'b0;
-    repeat (50) @(posedge clk);
-    progress("BIST left");
+
+    // end the run by mbist_en low, or by a core reset, in which done and
+    // fail fall together
+    if (run % 2 == 0) begin
+      @(posedge clk);
+      #(Skew);
+      mbist_en <= 1'b0;
+      wait_status(StatusBistDone, 1'b0, 60, "BIST left");
+      repeat (50) @(posedge clk);
+      progress("BIST left");
+    end else begin
+      core_reset_assert();
+      wait_status(StatusBistDone, 1'b0, 60, "core reset with mbist_done high");
+      mbist_en <= 1'b0;
+      repeat (20) @(posedge clk);
+      core_reset_release();
+      wait_core_ready();
+      progress("BIST ended by a core reset");
+    end
+  endtask
+
+  task automatic test_bist(input bit faulty);
+    int runs;
+    runs = 1;
+    void'($value$plusargs("bist_runs=%d", runs));
+    init_run(1'b0);
+    bist_expected = faulty;
+    for (int run = 0; run < runs; run++) begin
+      bist_run(faulty, run, runs);
+    end
   endtask
 
   // run selection and watchdog
   initial begin
     real limit_us;
+    int jobs;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2157,6 +2316,12 @@ module mla_engine_tb;
       "bist", "bist_fault", "bist_fault_all": limit_us = 400.0;
       default: limit_us = 100.0;
     endcase
+
+    // allow for the repeated jobs of +jobs
+    jobs = 1;
+    if ((test_name == "one_tile" || test_name == "sparse") && $value$plusargs("jobs=%d", jobs) && jobs > 1) begin
+      limit_us = limit_us * jobs;
+    end
     void'($value$plusargs("watchdog_us=%f", limit_us));
     fork
       begin
