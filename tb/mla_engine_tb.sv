@@ -262,6 +262,8 @@ module mla_engine_tb;
   int n_stream = 0;
   int n_out = 0;
   int case_flags = 0;
+  int job_first = 0;
+  int job_last = 0;
 
   task automatic load_case();
     for (int i = 0; i < 8; i++) begin
@@ -295,6 +297,8 @@ module mla_engine_tb;
       fail({"cannot read the vectors of ", case_dir});
       finish_run();
     end
+    job_first = n_load;
+    job_last = n_load + n_stream;
     progress($sformatf("case %s: %0d query tiles, %0d load beats, %0d job beats, %0d output beats, flags %0d",
                        case_dir, tiles, n_load, n_stream, n_out, case_flags));
   endtask
@@ -309,6 +313,7 @@ module mla_engine_tb;
   int stall_cycles = 0;
   bit stall_done = 1'b0;
   bit out_check_on = 1'b0;
+  bit out_values_on = 1'b1;
   real out_last_ns = 0.0;
   logic prev_pending = 1'b0;
   logic [259:0] prev_beat;
@@ -361,6 +366,10 @@ module mla_engine_tb;
       if (out_valid_s === 1'b1 && out_ready_s === 1'b1) begin
         if (out_index >= out_expected) begin
           fail($sformatf("unexpected output beat %0d (head %0d)", out_index, out_beat_s[259:257]));
+        end else if (!out_values_on) begin
+          if (out_beat_s[256] !== (out_index % OutputBeats == OutputBeats - 1)) begin
+            fail($sformatf("output beat %0d: out_last %b", out_index, out_beat_s[256]));
+          end
         end else if (out_beat_s !== out_mem[out_index]) begin
           report_mismatch(out_mem[out_index], out_beat_s);
         end
@@ -985,7 +994,7 @@ module mla_engine_tb;
     out_mismatches = 0;
     out_expected = n_out;
     job_end_watched = 1'b0;
-    stream_start(n_load, n_load + n_stream);
+    stream_start(job_first, job_last);
     polls = 0;
     seen = '{-1, -1, -1, -1};
     moved_ns = $realtime;
@@ -1000,7 +1009,7 @@ module mla_engine_tb;
         moved_ns = $realtime;
       end else if ($realtime - moved_ns > 100000.0) begin
         fail($sformatf("no beat, pair or phase change for 100 us: %0d of %0d job beats in, %0d of %0d output beats out, %0d pairs",
-                       stream_next - n_load, n_stream, out_index, out_expected, pairs_value));
+                       stream_next - job_first, job_last - job_first, out_index, out_expected, pairs_value));
         finish_run();
       end
       if ((hold_waiting[0] && !hold_release[0]) || (hold_waiting[1] && !hold_release[1])) begin
@@ -1031,12 +1040,13 @@ module mla_engine_tb;
       end
       if (polls % 2048 == 0) begin
         progress($sformatf("%0d of %0d job beats in, %0d of %0d output beats out, phase %s, %0d pairs",
-                           stream_next - n_load, n_stream, out_index, out_expected, phase_name(status_phase), pairs_value));
+                           stream_next - job_first, job_last - job_first, out_index, out_expected,
+                           phase_name(status_phase), pairs_value));
       end
     end
     wait (!stream_busy);
-    if (stream_next != n_load + n_stream) begin
-      fail($sformatf("engine took only %0d of %0d job beats", stream_next - n_load, n_stream));
+    if (stream_next != job_last) begin
+      fail($sformatf("engine took only %0d of %0d job beats", stream_next - job_first, job_last - job_first));
     end
     progress($sformatf("all %0d output beats in, %0d mismatches", out_index, out_mismatches));
   endtask
@@ -1691,9 +1701,45 @@ module mla_engine_tb;
     finish_job(tiles);
   endtask
 
+  // Copy the job beats behind the case's own, with one more beat, a copy of
+  // beat copy_of, inserted ahead of beat insert_at
+  task automatic surplus_job(input string where, input int insert_at, input int copy_of);
+    int last;
+    last = n_load + n_stream;
+    if (last + n_stream + 1 > InDepth) begin
+      fail("surplus job: no room for the copy of the job beats");
+      finish_run();
+    end
+    for (int i = n_load; i < n_load + n_stream; i++) begin
+      if (i == insert_at) begin
+        in_mem[last] = in_mem[copy_of];
+        last++;
+      end
+      in_mem[last] = in_mem[i];
+      last++;
+    end
+    job_first = n_load + n_stream;
+    job_last = last;
+    progress($sformatf("surplus job: QUERY beat of head %0d, in_addr %0d, sent again %s",
+                       in_mem[copy_of][267:265], in_mem[copy_of][264:256], where));
+
+    // Output values are undefined, so only the framing is checked
+    out_values_on = 1'b0;
+    start_job(tiles);
+    run_job();
+    finish_job(tiles);
+    out_values_on = 1'b1;
+    job_first = n_load;
+    job_last = n_load + n_stream;
+  endtask
+
   // test: late_query
   task automatic test_late_query();
     int latent_seen;
+    int repeat_beat;
+    int qscale_beat;
+    int tile_end;
+    string surplus;
     load_case();
 
     // pause before the query beats of the second query tile, counted from
@@ -1701,16 +1747,58 @@ module mla_engine_tb;
     // for at least one pair time, so they arrive after that tile has expanded
     latent_seen = 0;
     pause_pairs = 1;
+    repeat_beat = -1;
+    qscale_beat = -1;
+    tile_end = -1;
     for (int i = n_load; i < n_load + n_stream; i++) begin
       if (in_mem[i][270:268] == KindLatent) begin
         latent_seen++;
-      end else if (in_mem[i][270:268] == KindQuery && latent_seen > LatentBeats && pause_beat < 0) begin
-        pause_beat = i;
+        if (repeat_beat >= 0 && tile_end < 0) begin
+          tile_end = i;
+        end
+      end else if (latent_seen > LatentBeats) begin
+        if (in_mem[i][270:268] == KindQuery && pause_beat < 0) begin
+          pause_beat = i;
+        end
+
+        // find head 0's beat 5 and QSCALE beat of that query tile
+        if (in_mem[i][270:268] == KindQuery && in_mem[i][267:256] == {3'd0, 9'd5} && repeat_beat < 0) begin
+          repeat_beat = i;
+        end
+        if (in_mem[i][270:268] == KindQscale && in_mem[i][267:265] == 3'd0 && qscale_beat < 0) begin
+          qscale_beat = i;
+        end
       end
+    end
+    if (repeat_beat < 0 || qscale_beat < 0 || tile_end < 0) begin
+      fail($sformatf("case %s has no second query tile followed by a latent tile", case_dir));
+      finish_run();
+    end
+    surplus = "both";
+    void'($value$plusargs("surplus=%s", surplus));
+    if (surplus != "both" && surplus != "after_tile" && surplus != "before_qscale") begin
+      fail({"unknown +surplus=", surplus});
+      finish_run();
     end
     pause_cycles = 20000;
     init_run(1'b0);
     load_weights();
+    start_job(tiles);
+    run_job();
+    finish_job(tiles);
+
+    // send one QUERY beat too many, after the query tile and inside it
+    pause_beat = -1;
+    pause_armed = 1'b0;
+    if (surplus == "both" || surplus == "after_tile") begin
+      surplus_job("after its query tile", tile_end, repeat_beat);
+    end
+    if (surplus == "both" || surplus == "before_qscale") begin
+      surplus_job("before its QSCALE beat", qscale_beat, repeat_beat);
+    end
+
+    // the engine takes an ordinary job again
+    progress("ordinary job after the surplus beats");
     start_job(tiles);
     run_job();
     finish_job(tiles);
@@ -2310,7 +2398,8 @@ module mla_engine_tb;
       "workload": limit_us = 600.0;
       "virus": limit_us = 300.0;
       "stalls": limit_us = 800.0;
-      "late_query", "core_reset": limit_us = 500.0;
+      "late_query": limit_us = 800.0;
+      "core_reset": limit_us = 500.0;
       "fabric_reset", "sparse": limit_us = 300.0;
       "one_tile": limit_us = 150.0;
       "bist", "bist_fault", "bist_fault_all": limit_us = 400.0;
