@@ -16,14 +16,18 @@ test:
 # concurrent assertions. The engine's eight-tile sparse run would add about
 # 14 minutes here, so CI takes the head's two-tile sparse run in its place.
 # Then the power-virus run outside the bench's list, and the same run with
-# its tile released one pair early, which must fail.
+# its tile released one pair early, which must fail. Last, the runs whose
+# STATUS bits change together, with the synchronizer's jitter modelled.
 VIRUS_RUN = +test=virus +case=tests/cases/virus
+JITTER_SWAP = rtl/common/mla_sync.sv=tb/models/mla_sync_jitter.sv
+JITTER_RUNS = --run "+test=bist_fault +mbist_fault +bist_runs=16" --run "+test=one_tile +case=tests/cases/one_tile +jobs=8"
 bench-sim:
 	$(PYTHON) scripts/bench_sim.py --skip long_sparse --out $(BUILD)/bench_sim
 	$(PYTHON) scripts/bench_sim.py --design designs/head.json --only test=sparse --out $(BUILD)/bench_sim_head
 	$(PYTHON) scripts/bench_sim.py --run "$(VIRUS_RUN)" --out $(BUILD)/bench_sim_virus
 	! $(PYTHON) scripts/bench_sim.py --run "$(VIRUS_RUN)" --plusargs +virus_pairs=4 --out $(BUILD)/bench_sim_virus_early
 	grep "the heads attend pair 3, which is no off-diagonal pair" $(BUILD)/bench_sim_virus_early/run0.log
+	$(PYTHON) scripts/bench_sim.py --swap $(JITTER_SWAP) $(JITTER_RUNS) --out $(BUILD)/bench_sim_jitter
 
 # Lock, design, bench, coverage and mutants at both levels
 ci-function:
