@@ -349,8 +349,8 @@ from the functional constraints without driving cells, so that every arc
 starts at the port. ``make handoff`` compares the three models of a level
 on every clock-to-output arc and fails if the fast one is not at most 0.90
 of the slow one. On the engine's models ``scan_out[0]`` follows ``clk`` by
-505.8 ps at WC, 399.5 ps at TC and 343.5 ps at BC, and over all 307 arcs
-the BC delay is 0.51 to 0.68 of the WC one, as for the kit's cells (0.54
+519.6 ps at WC, 418.9 ps at TC and 364.9 ps at BC, and over all 307 arcs
+the BC delay is 0.51 to 0.70 of the WC one, as for the kit's cells (0.54
 for a flop's clock to output, 0.66 for an SLVT buffer).
 
 The kit has one set of extraction rules, and the flow extracts each level
@@ -381,7 +381,7 @@ Clock insertion
 The engine's WC model gives the latency from its ``clk`` pin to its
 registers, including the heads' own trees, as clock tree arcs of that pin.
 The figures below are read from the model that ``make handoff`` wrote from
-the layout of commit a14eef2.
+the layout of commit 08bc354.
 
 .. list-table:: Clock tree arcs of ``clk`` in ``mla_engine_WC.lib``, in ps
    :header-rows: 1
@@ -391,25 +391,24 @@ the layout of commit a14eef2.
      - Latest, 0 ps slew
      - Latest, 300.7 ps slew
    * - rising
-     - 351.6
-     - 458.2
-     - 473.7
+     - 362.7
+     - 476.0
+     - 492.1
    * - falling
-     - 367.7
-     - 481.8
-     - 519.8
+     - 383.9
+     - 504.2
+     - 541.5
 
 The specification allows 590 ps from the engine's port to any flop and
 100 ps of skew across the hierarchy. The latest rising arrival in the
-model, 458.2 ps, stays 131.8 ps inside the 590 ps. The spread between the
-earliest and the latest arrival (106.6 ps) is not the skew, because it
+model, 476.0 ps, stays 114.0 ps inside the 590 ps. The spread between the
+earliest and the latest arrival (113.3 ps) is not the skew, because it
 sets the earliest register under the early derate (0.95) against the
 latest under the late derate (1.05). The flat timing of both levels at SS
-gives 491.4 ps to the latest flop and 47.7 ps of skew over all flops
-(record *Own checks on the final layout*, section *Closing layout*). The
-model and that figure come from the flow's extraction; on sign-off's own
-extraction the same flat timing gives 504.0 ps and 54.2 ps (same record,
-section *Flat timing on sign-off's extraction*), so allow about 13 ps
+gives 512.5 ps to the latest flop and 54.5 ps of skew over all flops
+(record *Engine: surplus query beats and STATUS pairs*). The model and
+that figure come from the flow's extraction; on sign-off's own extraction
+the same flat timing gives 531.4 ps and 58.3 ps, so allow about 19 ps
 more than the model's arcs where the chip's tree is balanced to them.
 
 Since the port budgets are measured from a register near the mean
@@ -494,7 +493,7 @@ its own (``scan_end_scan_out_k_``) beside its ``scan_out`` pin, whose D is
 tied high, so ``scan_out`` is 0 outside shift. Chain 8 holds the ``hclk``
 registers. The lengths below are traced from the final netlists by
 ``scripts/scan_chains.py`` (``make handoff`` on the layout of commit
-a14eef2).
+08bc354).
 
 .. list-table:: Engine scan chains
    :header-rows: 1
@@ -506,38 +505,38 @@ a14eef2).
      - In each head
      - Lockup latches
      - ``scan_out``
-   * - 0, 4
+   * - 0
      - ``clk``
-     - 14,952
-     - 752
+     - 14,955
+     - 755
+     - 1,775
+     - 8
+     - inverted
+   * - 2, 4, 6
+     - ``clk``
+     - 14,956
+     - 756
      - 1,775
      - 8
      - upright
-   * - 2, 6
-     - ``clk``
-     - 14,953
-     - 753
-     - 1,775
-     - 8
-     - inverted
    * - 1, 3, 5, 7
      - ``clk``
-     - 14,961
-     - 753
+     - 14,964
+     - 756
      - 1,776
      - 8
-     - inverted
+     - upright
    * - 8
      - ``hclk``
-     - 85
-     - 85
+     - 93
+     - 93
      - none
      - 0
      - inverted
 
 An inverted chain gives at ``scan_out`` the complement of the bit that
 entered ``scan_in`` as many cycles earlier as the chain holds flops. A load
-of the longest chain takes 14,961 cycles, 149.6 us at 100 MHz. Inside a
+of the longest chain takes 14,964 cycles, 149.6 us at 100 MHz. Inside a
 head, chains 0, 2, 4 and 6 hold 1,775 flops and do not invert, and chains 1,
 3, 5 and 7 hold 1,776 and invert.
 

@@ -58,9 +58,11 @@ has such pairs.
 The testbench's virus run (``+test=virus +case=tests/cases/virus``) takes
 the shortest of them. It runs a job of four query tiles, holds latent
 tile 6 until PV with five pairs expanded, and ends once that tile is in.
-Its window of 128 cycles, from 202,055.904 to 202,197.001 ns, lies in pair
-4 and passes the census at every head (record *Power-virus IR drop*,
-section Virus run). The run fails by itself when what
+In the sign-off's simulation its window of 128 cycles runs from
+163,369.773 to 163,510.870 ns and lies in pair 4. The census passes at
+every head in the four-state simulator's run of the same case, whose
+window opens at 202,058.126 ns (record *Power-virus IR drop*, section
+Virus run). The census was not run on the sign-off's window. The run fails by itself when what
 the ports show falls short of the definition (*Engine testbench*, section
 Power-virus run). Both levels take their power and IR drop from it
 (``[power]`` in ``signoff/head.toml`` and ``signoff/engine.toml``).
@@ -136,15 +138,14 @@ A head's SRAMs draw 81.8 mW in the virus run's window, and its logic 17.2 mW.
 Figures
 -------
 
-Both windows' figures come from the build of the release procedure
-(commit 4f516de, tagged v1.0): the virus run's from the release runs of
-both levels inside ``make signoff``, each head counted at the head's
-power, and from the grid check (``make grid-drop``); the QK^T window's
-from the head's run on that window (``-D window=qk``) and an engine run
-from a copy of its configuration with that window and the head's QK^T
-power, on the same build. The record *Power-virus IR drop*, section
-*Release build*, has the whole table, drawn by ``scripts/ir_table.py``,
-and the maps, drawn by ``make ir-maps``.
+Both windows' figures come from the build of commit 08bc354: the virus
+run's from the sign-off runs of both levels inside ``make signoff``, each
+head counted at the head's power, and from the grid check (``make
+grid-drop``). The QK^T window's come from the head's run on that window
+(``-D window=qk``) and an engine run from a copy of its configuration
+with that window and the head's QK^T power, on the same build. The record
+*Engine: surplus query beats and STATUS pairs* has the whole table, drawn
+by ``scripts/ir_table.py``, and the maps are drawn by ``make ir-maps``.
 
 .. list-table::
    :header-rows: 1
@@ -154,20 +155,20 @@ and the maps, drawn by ``make ir-maps``.
      - Engine
      - Worst sum to a head's cells
      - At 1.25 times
-   * - virus run, 202,055.904 to 202,197.001 ns
+   * - virus run, 163,369.773 to 163,510.870 ns
      - 99.04 mW
-     - 804.71 mW
+     - 804.85 mW
      - 10.30 mV (1.64%, VSS)
      - 12.88 mV (2.04%)
-   * - QK^T, 85,667.544 to 85,808.641 ns of the workload run
-     - 99.29 mW
-     - 806.72 mW
+   * - QK^T, 85,675.321 to 85,816.418 ns of the workload run
+     - 99.31 mW
+     - 806.96 mW
      - 10.32 mV (1.64%, VSS)
      - 12.90 mV (2.05%)
 
 The limit is 18.9 mV (3%). The two windows bind alike: the QK^T window
 reads 0.02 mV more. The spine's own cells
-draw about 12.4 mW.
+draw about 12.5 mW.
 
 What could change the result
 ----------------------------

@@ -1,6 +1,34 @@
 IORA-MLA release notes
 ======================
 
+After 1.0
+---------
+
+Not tagged. The engine's RTL changed in two places that you can see at
+its ports and registers (*IORA-MLA interface*, Input beats and
+Registers):
+
+* A head's query memory takes exactly 32 QUERY beats and one QSCALE beat
+  of each query tile. A 33rd QUERY beat or a second QSCALE beat is
+  dropped, and so is a query beat for a full memory whose release still
+  waits for latent beats. Before, such a beat stopped the engine. A
+  stream in the documented order behaves as before.
+* STATUS gives ``busy`` with ``done`` and ``bist_done`` with
+  ``bist_fail`` as the core held them in one cycle, so the read that
+  first shows ``bist_done`` gives the run's ``bist_fail``. These bits now
+  lag the core by up to five ``hclk`` cycles, two more than before.
+
+The engine was laid out again from synthesis, and both levels' sign-off
+runs were made at commit 08bc354: the head SIGNOFF PASS, the engine
+SIGNOFF OPEN on the same 'tool:' DRC row as 1.0. The new engine layout
+misses the plan's 310 ps from the clock port to the far heads' clock pins
+(311.9 ps on the flow's extraction, 332.5 ps on sign-off's), while the
+whole insertion and skew hold (record *Engine: surplus query beats and
+STATUS pairs*). The documents also correct several statements of 1.0
+that did not match the design (BIST element times, the skid buffer, the
+pair command's timing, CONFIG forwarding) and state register read values
+that were left open.
+
 1.0
 ---
 

@@ -2,8 +2,8 @@ Layout pictures
 ===============
 
 The pictures in this folder show both levels as built by ``make
-handoff``: the engine's layout of commit a14eef2 and the head's of commit
-d6bbc6b, which a14eef2 rebuilt byte for byte in its DEF. They are generated files:
+handoff``: the engine's layout of commit 08bc354 and the head's of commit
+d6bbc6b, which 08bc354 rebuilt byte for byte in its DEF. They are generated files:
 ``make pictures`` draws them again from the DEFs, route guides and
 congestion reports under ``build/``, with ``scripts/layout_picture.py``
 and ``scripts/congestion_map.py``. Each picture carries its own legend and

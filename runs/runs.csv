@@ -81,3 +81,11 @@ equiv-head-final,head,final,"commit 4f516de build, target of commit d2126f7",197
 ci-be201ce,both levels,continuous integration (.ci/run),"commit be201ce, clean clone, empty build, empty HOME",,,,,,,,,release-1.0.rst,"passed in 3158 s at CI's defaults (twelve jobs), on the release machine"
 release-1.0-head-out,head,sign-off (--release --out build/signoff/head-release),"commit 4f516de (v1.0), the release build",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,release-1.0.rst,"SIGNOFF PASS, 29 checks, record 19/19; 30 min at -j 12"
 release-1.0-engine-out,engine,sign-off (--release --out build/signoff/engine-release),"commit 4f516de (v1.0), the release build",861.84,52.8,0.0,19.1,,13508 M4.W.3 markers on memory supply pins (766 windows),4178,84.4,release-1.0.rst,"SIGNOFF FAIL on the open 'tool:' drc row alone; 29 pass, levels and record 20/20; 58 min at -j 12"
+engine-query-status-trial-distance,engine,route (trial),"commit 17fe29c RTL, -distance_between_buffers 100",861.84,,,,,,,,engine-query-status.rst,"head clock pins up to 333.1 ps at SS without derate (stock tree 302.2); worse, not kept"
+engine-query-status-trial-m6,engine,route (trial),"commit 17fe29c RTL, MIN_CLK_ROUTING_LAYER = M6",861.84,,,,,,,,engine-query-status.rst,"head clock pins 315.7 to 333.6 ps at SS without derate; worse, not kept"
+engine-query-status-trial-slew50,engine,route (trial),"commit 17fe29c RTL, CTS slew aim 50 ps",861.84,,,,,,,,engine-query-status.rst,"head clock pins 314.2 to 320.3 ps at SS without derate; worse, not kept"
+signoff-08bc354-head,head,sign-off (make signoff with --record),"commit 08bc354 build",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,engine-query-status.rst,"SIGNOFF PASS, 28 checks; 39 min at -j 12"
+signoff-08bc354-engine,engine,sign-off (make signoff with --record),"commit 08bc354 build, after the head's run",861.84,41.0,0.0,14.0,,13798 M4.W.3 markers on memory supply pins (766 windows),4274,84.4,engine-query-status.rst,"SIGNOFF OPEN on the 'tool:' drc row alone; 28 pass, levels included; 63 min at -j 12"
+own-flat-08bc354-SS,engine and heads flat,final,"commit 08bc354 build, flow's extraction",861.84,20.1,0.0,33.1,,,,,engine-query-status.rst,"FAIL on port to head pins 311.9 ps (310); insertion 512.5 ps, skew 54.5 ps, spread 23.1 ps"
+own-flat-08bc354-signoff-rc,engine and heads flat,final,"commit 08bc354 build, sign-off's parasitics",861.84,27.7,0.0,11.9,,,,,engine-query-status.rst,"FAIL on port to head pins 332.5 ps (310) and spread 28.4 ps (25); insertion 531.4 ps, skew 58.3 ps"
+qk-08bc354,both levels,power and IR (QK^T window),"commit 08bc354 build",,,,,,,,,engine-query-status.rst,"head 99.31 mW, engine 806.96 mW, sum 2.05% at 1.25 x against 3%"
