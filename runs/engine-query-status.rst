@@ -233,3 +233,13 @@ compared nothing, and no clean clone was built. The head's timing views
 from sign-off's extraction were not written again for this engine. The
 engine's eight-tile sparse run was run only inside the sign-off's bench,
 not in the four-state simulator.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed at commit ac401b1 from a clean clone with an empty
+build folder and an empty HOME, in 3,768 s at its defaults: the model and
+script tests, every bench run in the four-state simulator with the two
+jitter runs (``bist_fault`` 9.3 s, ``one_tile`` 57.8 s), the function
+checks of both levels (the engine's mutants 2,266 s), the layout,
+floorplan and equivalence checks and the early checks.

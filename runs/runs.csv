@@ -89,3 +89,4 @@ signoff-08bc354-engine,engine,sign-off (make signoff with --record),"commit 08bc
 own-flat-08bc354-SS,engine and heads flat,final,"commit 08bc354 build, flow's extraction",861.84,20.1,0.0,33.1,,,,,engine-query-status.rst,"FAIL on port to head pins 311.9 ps (310); insertion 512.5 ps, skew 54.5 ps, spread 23.1 ps"
 own-flat-08bc354-signoff-rc,engine and heads flat,final,"commit 08bc354 build, sign-off's parasitics",861.84,27.7,0.0,11.9,,,,,engine-query-status.rst,"FAIL on port to head pins 332.5 ps (310) and spread 28.4 ps (25); insertion 531.4 ps, skew 58.3 ps"
 qk-08bc354,both levels,power and IR (QK^T window),"commit 08bc354 build",,,,,,,,,engine-query-status.rst,"head 99.31 mW, engine 806.96 mW, sum 2.05% at 1.25 x against 3%"
+ci-ac401b1,both levels,continuous integration (.ci/run),"commit ac401b1, clean clone, empty build, empty HOME",,,,,,,,,engine-query-status.rst,"passed in 3768 s at CI's defaults (twelve jobs); jitter runs included"
