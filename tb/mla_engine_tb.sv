@@ -264,6 +264,7 @@ module mla_engine_tb;
   int case_flags = 0;
   int job_first = 0;
   int job_last = 0;
+  int job_out = 0;
 
   task automatic load_case();
     for (int i = 0; i < 8; i++) begin
@@ -299,6 +300,7 @@ module mla_engine_tb;
     end
     job_first = n_load;
     job_last = n_load + n_stream;
+    job_out = n_out;
     progress($sformatf("case %s: %0d query tiles, %0d load beats, %0d job beats, %0d output beats, flags %0d",
                        case_dir, tiles, n_load, n_stream, n_out, case_flags));
   endtask
@@ -992,7 +994,7 @@ module mla_engine_tb;
     real moved_ns;
     out_index = 0;
     out_mismatches = 0;
-    out_expected = n_out;
+    out_expected = job_out;
     job_end_watched = 1'b0;
     stream_start(job_first, job_last);
     polls = 0;
@@ -1044,7 +1046,24 @@ module mla_engine_tb;
                            phase_name(status_phase), pairs_value));
       end
     end
-    wait (!stream_busy);
+
+    // The input may still stop after the last output beat, so the same
+    // bound applies to the beats left in the stream.
+    seen[0] = stream_next;
+    moved_ns = $realtime;
+    while (stream_busy) begin
+      repeat (64) @(posedge clk);
+      if (seen[0] != stream_next) begin
+        seen[0] = stream_next;
+        moved_ns = $realtime;
+      end else if ($realtime - moved_ns > 100000.0) begin
+        fail($sformatf("no beat taken for 100 us after the last output beat: %0d of %0d job beats in",
+                       stream_next - job_first, job_last - job_first));
+        stream_abort = 1'b1;
+        wait (!stream_busy);
+        stream_abort = 1'b0;
+      end
+    end
     if (stream_next != job_last) begin
       fail($sformatf("engine took only %0d of %0d job beats", stream_next - job_first, job_last - job_first));
     end
@@ -1733,6 +1752,119 @@ module mla_engine_tb;
     job_last = n_load + n_stream;
   endtask
 
+  // copy count beats from first to the end of the stream
+  function automatic void append_beats(inout int last, input int first, input int count);
+    for (int b = 0; b < count; b++) begin
+      in_mem[last] = in_mem[first + b];
+      last++;
+    end
+  endfunction
+
+  // Send a job of three query tiles with its six latent tiles first and
+  // every query beat after them, built from the case's tiles in turn
+  task automatic query_last_job();
+    localparam int JobTiles = 3;
+    localparam int QueryTileBeats = Heads * QueryBeats;
+    int latent_first [JobTiles];
+    int query_first [JobTiles];
+    int found;
+    int block;
+    int last;
+    int latent_count;
+    int query_count;
+    int scale_count;
+
+    // find the case's latent and query tiles
+    found = 0;
+    block = -1;
+    for (int i = n_load; i < n_load + n_stream && found < tiles && found < JobTiles; i++) begin
+      if (in_mem[i][270:268] == KindLatent) begin
+        if (i == n_load || in_mem[i - 1][270:268] != KindLatent) begin
+          block = i;
+        end
+      end else if (in_mem[i - 1][270:268] == KindLatent && block >= 0) begin
+        latent_first[found] = block;
+        query_first[found] = i;
+        found++;
+      end
+    end
+    if (found == 0) begin
+      fail($sformatf("case %s has no latent tile followed by query beats", case_dir));
+      finish_run();
+    end
+    last = n_load + n_stream;
+    if (last + pairs_of(JobTiles) * LatentBeats + JobTiles * QueryTileBeats > InDepth) begin
+      fail("query tiles last: no room for the job beats");
+      finish_run();
+    end
+
+    // send latent tile i, then tiles 0 to i - 1, for each query tile
+    job_first = last;
+    for (int i = 0; i < JobTiles; i++) begin
+      append_beats(last, latent_first[i % found], LatentBeats);
+      for (int k = 0; k < i; k++) begin
+        append_beats(last, latent_first[k % found], LatentBeats);
+      end
+    end
+
+    // append each query tile's beats, head by head
+    for (int i = 0; i < JobTiles; i++) begin
+      append_beats(last, query_first[i % found], QueryTileBeats);
+    end
+    job_last = last;
+    job_out = JobTiles * Heads * OutputBeats;
+
+    // check the beat count of each kind
+    latent_count = 0;
+    query_count = 0;
+    scale_count = 0;
+    for (int i = job_first; i < job_last; i++) begin
+      latent_count += in_mem[i][270:268] == KindLatent;
+      query_count += in_mem[i][270:268] == KindQuery;
+      scale_count += in_mem[i][270:268] == KindQscale;
+    end
+    if (latent_count != pairs_of(JobTiles) * LatentBeats || query_count != JobTiles * Heads * (QueryBeats - 1)
+        || scale_count != JobTiles * Heads) begin
+      fail($sformatf("query tiles last: %0d LATENT, %0d QUERY and %0d QSCALE beats from case %s",
+                     latent_count, query_count, scale_count, case_dir));
+      finish_run();
+    end
+    progress($sformatf("query tiles last: %0d latent tiles, then the query beats of %0d query tiles, %0d beats",
+                       pairs_of(JobTiles), JobTiles, job_last - job_first));
+
+    // Output values are undefined, so only the framing is checked
+    out_values_on = 1'b0;
+    start_job(JobTiles);
+    run_job();
+    finish_job(JobTiles);
+    out_values_on = 1'b1;
+    job_first = n_load;
+    job_last = n_load + n_stream;
+    job_out = n_out;
+
+    // Reset the core, because query beats left over from such a job stay
+    // in the query memories, where the next job would take them
+    progress("core reset after the job with its query tiles last");
+    core_reset_assert();
+    wait_status(StatusCoreReset, 1'b1, 60, "core reset");
+    repeat (20) @(posedge clk);
+    core_reset_release();
+    wait_core_ready();
+    read_status();
+    if (status_value[StatusBusy] !== 1'b0 || status_value[StatusDone] !== 1'b0) begin
+      fail($sformatf("STATUS after the core reset reads %08h", status_value));
+    end
+    expect_read(AddrConfig, JobTiles, "CONFIG kept over a core reset");
+    expect_read(AddrPairs, 32'h0, "PAIRS after the core reset");
+    expect_read(AddrCycles, 32'h0, "CYCLES after the core reset");
+
+    // run the case on the kept weights
+    progress("ordinary job after the core reset");
+    start_job(tiles);
+    run_job();
+    finish_job(tiles);
+  endtask
+
   // test: late_query
   task automatic test_late_query();
     int latent_seen;
@@ -1774,9 +1906,9 @@ module mla_engine_tb;
       fail($sformatf("case %s has no second query tile followed by a latent tile", case_dir));
       finish_run();
     end
-    surplus = "both";
+    surplus = "all";
     void'($value$plusargs("surplus=%s", surplus));
-    if (surplus != "both" && surplus != "after_tile" && surplus != "before_qscale") begin
+    if (surplus != "all" && surplus != "after_tile" && surplus != "before_qscale" && surplus != "query_last") begin
       fail({"unknown +surplus=", surplus});
       finish_run();
     end
@@ -1790,18 +1922,25 @@ module mla_engine_tb;
     // send one QUERY beat too many, after the query tile and inside it
     pause_beat = -1;
     pause_armed = 1'b0;
-    if (surplus == "both" || surplus == "after_tile") begin
+    if (surplus == "all" || surplus == "after_tile") begin
       surplus_job("after its query tile", tile_end, repeat_beat);
     end
-    if (surplus == "both" || surplus == "before_qscale") begin
+    if (surplus == "all" || surplus == "before_qscale") begin
       surplus_job("before its QSCALE beat", qscale_beat, repeat_beat);
     end
 
     // the engine takes an ordinary job again
-    progress("ordinary job after the surplus beats");
-    start_job(tiles);
-    run_job();
-    finish_job(tiles);
+    if (surplus != "query_last") begin
+      progress("ordinary job after the surplus beats");
+      start_job(tiles);
+      run_job();
+      finish_job(tiles);
+    end
+
+    // send every query beat after the latent tiles
+    if (surplus == "all" || surplus == "query_last") begin
+      query_last_job();
+    end
   endtask
 
   // test: sparse and one_tile, with light flow control
@@ -2398,7 +2537,7 @@ module mla_engine_tb;
       "workload": limit_us = 600.0;
       "virus": limit_us = 300.0;
       "stalls": limit_us = 800.0;
-      "late_query": limit_us = 800.0;
+      "late_query": limit_us = 1300.0;
       "core_reset": limit_us = 500.0;
       "fabric_reset", "sparse": limit_us = 300.0;
       "one_tile": limit_us = 150.0;

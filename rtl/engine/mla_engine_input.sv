@@ -140,6 +140,14 @@ module mla_engine_input (
   logic       send;
   logic       pair_send;
   logic [7:0] query_room;
+  logic [7:0] fill_need;
+  logic [5:0] query_beats [8];
+  logic [7:0] scale_taken;
+  logic       fill;
+  logic [2:0] fill_head;
+  logic [2:0] issue_kind;
+  logic [2:0] issue_head;
+  logic [8:0] issue_addr;
 
   // Pick what to do with it
   always_comb begin
@@ -159,6 +167,8 @@ module mla_engine_input (
             // the tile streams at one beat a cycle.
             pair_send = 1'b1;
             take = 1'b1;
+            send = 1'b1;
+          end else if (fill) begin
             send = 1'b1;
           end
         end
@@ -186,13 +196,44 @@ module mla_engine_input (
 
   assign pair_issue = pair_send;
 
+  // Complete a query tile whose pairs are in when a latent tile waits for a
+  // credit. The credit can depend on that tile, whose missing beats would be
+  // behind the waiting beat, so the engine sends the rest itself. Its
+  // results are undefined, and a stream in order never gets here.
+  always_comb begin
+    fill = 1'b0;
+    fill_head = '0;
+    for (int head = 7; head >= 0; head--) begin
+      if (fill_need[head]) begin
+        fill = 1'b1;
+        fill_head = 3'(head);
+      end
+    end
+  end
+
+  always_comb begin
+    issue_kind = beat_kind;
+    issue_head = beat_head;
+    issue_addr = head_beat[264:256];
+    if (beat_kind == KIND_LATENT && !tile_active && walk_open && latent_credit == 2'd0) begin
+      issue_head = fill_head;
+      if (query_beats[fill_head] != 6'd32) begin
+        issue_kind = KIND_QUERY;
+        issue_addr = {4'd0, query_beats[fill_head][4:0]};
+      end else begin
+        issue_kind = KIND_QSCALE;
+        issue_addr = '0;
+      end
+    end
+  end
+
   // Pace beats to the head memories
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       pace <= 2'd0;
-    end else if (send && beat_kind == KIND_WEIGHT) begin
+    end else if (send && issue_kind == KIND_WEIGHT) begin
       pace <= 2'd1;
-    end else if (send && (beat_kind == KIND_QUERY || beat_kind == KIND_WSCALE)) begin
+    end else if (send && (issue_kind == KIND_QUERY || issue_kind == KIND_WSCALE)) begin
       pace <= 2'd3;
     end else if (pace != 2'd0) begin
       pace <= pace - 2'd1;
@@ -207,7 +248,7 @@ module mla_engine_input (
     end else if (pair_send) begin
       tile_active <= 1'b1;
       latent_beat <= 7'd1;
-    end else if (send && beat_kind == KIND_LATENT) begin
+    end else if (send && issue_kind == KIND_LATENT) begin
       latent_beat <= latent_beat + 7'd1;
       if (latent_beat == 7'd127) begin
         tile_active <= 1'b0;
@@ -259,7 +300,7 @@ module mla_engine_input (
   logic tile_last;
   logic tile_end;
 
-  assign tile_end = send && beat_kind == KIND_LATENT && tile_active && latent_beat == 7'd127;
+  assign tile_end = send && issue_kind == KIND_LATENT && tile_active && latent_beat == 7'd127;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -271,16 +312,15 @@ module mla_engine_input (
 
   // Fill each query memory with 32 QUERY beats and one QSCALE beat. Extra
   // beats of either kind are dropped, so the head always counts a full tile.
-  logic [5:0] query_beats [8];
-  logic [7:0] scale_taken;
 
   for (genvar head = 0; head < 8; head++) begin : g_query
     logic       query_beat;
     logic       scale_beat;
     logic [2:0] owed;
+    logic [2:0] started;
 
-    assign query_beat = send && beat_head == 3'(head) && beat_kind == KIND_QUERY;
-    assign scale_beat = send && beat_head == 3'(head) && beat_kind == KIND_QSCALE;
+    assign query_beat = send && issue_head == 3'(head) && issue_kind == KIND_QUERY;
+    assign scale_beat = send && issue_head == 3'(head) && issue_kind == KIND_QSCALE;
     assign query_full[head] = query_beats[head] == 6'd32 && scale_taken[head];
     assign query_room[head] = (beat_kind == KIND_QUERY) ? query_beats[head] != 6'd32 : !scale_taken[head];
 
@@ -312,6 +352,21 @@ module mla_engine_input (
 
     assign release_owed[head] = owed != 3'd0;
 
+    // Count the query tiles whose first pair is in and whose memory the
+    // head has not yet released. The oldest of them is the one in memory.
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        started <= '0;
+      end else begin
+        started <= started + {2'd0, pair_send && pair_first} - {2'd0, qry_free[head]};
+      end
+    end
+
+    assign fill_need[head] = started != 3'd0 && !query_full[head];
+
+    started_bounded : assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
+      !(started == 3'd7 && pair_send && pair_first) && !(started == 3'd0 && qry_free[head]));
+
     // Check the bound of the count
     owed_bounded : assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
       !(owed == 3'd7 && tile_end && tile_last) && !(owed == 3'd0 && qry_free[head]));
@@ -338,7 +393,7 @@ module mla_engine_input (
   );
 
   always_ff @(posedge issue_clk) begin
-    bc_beat <= head_beat;
+    bc_beat <= {issue_kind, issue_head, issue_addr, head_beat[255:0]};
   end
 
 endmodule
