@@ -154,6 +154,7 @@ ENGINE_LEF_DIR = $(head_RESULTS)
 ENGINE_FLOORPLAN_INPUTS = $(HEAD_ABSTRACT) flow/engine/macro_place.tcl
 ENGINE_SYNTH_INPUTS = $(HEAD_ABSTRACT)
 ENGINE_PLACE_INPUTS = flow/engine/scan_stitch.tcl
+ENGINE_CTS_INPUTS = flow/engine/post_cts.tcl flow/engine/clock_trunk.tcl
 ENGINE_PICTURE_LEFS = $(HEAD_PICTURE_LEFS) $(HEAD_ABSTRACT)
 $(eval $(call level_rules,engine,ENGINE))
 
@@ -172,7 +173,7 @@ ENGINE_ECO_FLOW = $(engine_FLOW) FLOW_VARIANT=eco
 ENGINE_ECO_RESULTS = $(engine_WORK)/results/asap7/engine/eco
 ENGINE_GDS_ARGS = FLOW_VARIANT=eco
 $(engine_STAMPS)/eco.in: $(engine_STAMPS)/final.in FORCE
-	@$(STAMP) $@ --stage final --after $< --config $(engine_CONFIG) flow/engine/eco.tcl
+	@$(STAMP) $@ --stage final --after $< --config $(engine_CONFIG) flow/engine/eco.tcl flow/engine/clock_balance.tcl
 $(engine_STAMPS)/eco.done: $(engine_STAMPS)/eco.in $(engine_STAMPS)/final.done
 	rm -f $(ENGINE_ECO_RESULTS)/6_*
 	$(ENGINE_ECO_FLOW) ECO_SOURCE_DIR=$(engine_RESULTS) run \

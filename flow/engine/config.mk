@@ -45,13 +45,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HEAD_VIEWS)_BC.lib
 export LAYER_PARASITICS_FILE = $(dir $(DESIGN_CONFIG))../common/parasitics.tcl
 
 # Clock tree to the heads' clock pins and the spine's flops, balanced
-# against the heads' own insertion. Only the largest SLVT buffers and a
-# slew aim of 60 ps bring the heads' pins to about 320 ps, from 384.
+# against the heads' own insertion, with the largest SLVT buffers and a
+# slew aim of 60 ps. The heads then move to a trunk of their own after the
+# tree is built (post_cts.tcl).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 60 \
   -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/pre_cts.tcl
-export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/post_cts.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))post_cts.tcl
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 25
 # Setup margin that timing repair keeps for later ECOs

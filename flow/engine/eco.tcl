@@ -23,6 +23,78 @@ report_worst_slack -min -digits 1
 
 set touched {}
 
+# Balance the heads' clock pins on the extracted wires
+source [file join [file dirname [info script]] clock_balance.tcl]
+set touched $::balance_touched
+
+# Take out hold buffers on the setup misses where the fast corner can
+# spare them. Repair placed them against the global route's estimate of
+# the heads' trunk, which the extracted wires do not bear out, and they
+# cost half-cycle paths into the lockup latches their setup.
+set hold_keep 20.0
+set setup_aim 25.0
+set spare {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_aim \
+                -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set setup [get_property $path slack]
+  set early [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
+  set hold [get_property $early slack]
+
+  # Delays of the path's hold buffers at the fast corner
+  set fast_delay [dict create]
+  set previous ""
+  foreach point [get_property $early points] {
+    set point_pin [get_property $point pin]
+    set name [get_full_name $point_pin]
+    if { [regexp {^(hold\d+)/Y$} $name -> buffer] && $previous ne "" } {
+      dict set fast_delay $buffer [expr { [get_property $point arrival] - $previous }]
+    }
+    set previous [get_property $point arrival]
+  }
+
+  # Drop them from the endpoint back while both margins allow
+  set slow_delay [dict create]
+  set previous ""
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if { [regexp {^(hold\d+)/Y$} $name -> buffer] && $previous ne "" } {
+      dict set slow_delay $buffer [expr { [get_property $point arrival] - $previous }]
+    }
+    set previous [get_property $point arrival]
+  }
+  foreach buffer [lreverse [dict keys $slow_delay]] {
+    if { $setup >= $setup_aim || ![dict exists $fast_delay $buffer] } {
+      break
+    }
+    if { $hold - [dict get $fast_delay $buffer] < $hold_keep || [lsearch -exact $spare $buffer] >= 0 } {
+      continue
+    }
+    lappend spare $buffer
+    set setup [expr { $setup + [dict get $slow_delay $buffer] }]
+    set hold [expr { $hold - [dict get $fast_delay $buffer] }]
+  }
+  puts [format "eco: %s setup %.1f ps, hold %.1f ps after the hold buffers taken out" \
+    [get_full_name $pin] $setup $hold]
+}
+if { [llength $spare] > 0 } {
+  set loads {}
+  foreach name $spare {
+    set inst [$block findInst $name]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm getInst] ne $inst && [lsearch -exact $spare [[$iterm getInst] getName]] < 0 } {
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  remove_buffers {*}[get_cells $spare]
+  foreach load $loads {
+    lassign $load inst_name term_name
+    lappend touched [[[$block findInst $inst_name] findITerm $term_name] getNet]
+  }
+}
+puts "eco: [llength $spare] hold buffers taken out"
+
 # Find the hold ends under the margin at the fast corner. An end is taken
 # only where setup can pay for the delay cell, at the slow corner.
 set hold_margin 10.0
@@ -136,7 +208,7 @@ foreach pin $ends {
 # Legalize with every other cell locked, so that only the new cells move
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [concat $added $resized] $inst] < 0 } {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [concat $added $resized $::balance_added] $inst] < 0 } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -145,7 +217,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach buffer [concat $added $resized] {
+foreach buffer [concat $added $resized $::balance_added] {
   lassign [$buffer getLocation] x y
   puts [format "eco: %s placed at %.3f %.3f" [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
