@@ -12,6 +12,10 @@ set ::balance_touched {}
 set chain_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chain_step 25.0
 
+# A column this much early is left to slower flavours of its driver, which
+# add about as much, rather than to one more buffer
+set chain_slack 6.0
+
 # Offsets of columns 0 to 2 over the far column, half the extra delay that
 # sign-off's extraction gives their missing trunk stages (about 5 ps each)
 set ::balance_offsets {7.5 5.0 2.5}
@@ -103,13 +107,13 @@ foreach column {0 1 2} offset $::balance_offsets {
   set target [expr { $far + $offset }]
   balance_split $column 0 0
 
-  # Whole buffers first, ending late or on the target
+  # Whole buffers first, ending near the target or late
   for {set round 0} {$round < 8} {incr round} {
     set arrival [balance_arrival $column]
     set count [llength [balance_chain $column]]
     puts [format "clock balance: column %d %.1f ps with %d buffers, target %.1f ps" \
       $column $arrival $count $target]
-    if { $arrival < $target } {
+    if { $arrival < $target - $chain_slack } {
       balance_lengthen $column $chain_master
     } elseif { $arrival - $target > $chain_step && $count > 0 } {
       balance_shorten $column
