@@ -26,6 +26,7 @@ UNITS = {
         ("u_head_", "tie cells at head pins", (130, 110, 90)),
         ("scan_lockup_", "scan_lockup_*, lockup latches", (255, 0, 255)),
         ("clkbuf_", "clkbuf_*, clock buffers", (255, 255, 255)),
+        ("clktrunk_", "clktrunk_*, head clock trunk", (0, 200, 200)),
     ],
     "head": [
         ("u_mem", "u_mem, memory wrappers", (120, 120, 200)),
@@ -105,7 +106,7 @@ def clock_trees(design, sinks_prefix, sink_pins):
     order = ["clk"]
     for net in order:
         for instance, pin in design["nets"][net][0]:
-            if not instance.startswith("clkbuf_"):
+            if not instance.startswith(("clkbuf_", "clktrunk_")):
                 continue
             for name, out_pin in driven.get(instance, []):
                 if name not in parent and out_pin not in ("A", "CLK"):
@@ -240,7 +241,8 @@ def draw(canvas, drawing, names_on_macros):
 
     # Small units on top, so that one spine register or lockup latch stays visible
     for unit, (prefix, _, colour) in enumerate(units):
-        if prefix in ("u_column_0", "u_column_1", "u_column_2", "u_column_3", "scan_lockup_", "clkbuf_"):
+        if prefix in ("u_column_0", "u_column_1", "u_column_2", "u_column_3", "scan_lockup_", "clkbuf_",
+                      "clktrunk_"):
             for box in boxes[labels == unit]:
                 canvas.fill_box(box, colour, 0.9)
 
