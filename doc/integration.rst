@@ -290,6 +290,13 @@ Integration notes
   beat would otherwise wait for a release that depends on beats behind it.
   A query beat to a full memory whose last latent tile is in waits for
   ``qry_free``.
+- A latent tile that waits for a free latent buffer while a head's query
+  memory is incomplete for a pair already sent would wait on query beats
+  behind it. The engine then sends that head's missing QUERY beats and its
+  QSCALE beat itself, with undefined data, and the job ends with undefined
+  results. Query beats that arrive after such a job can fill the query
+  memories, where the next job would take them as its own, so apply a core
+  reset before the next job.
 
 Hand-off
 --------
@@ -349,8 +356,8 @@ from the functional constraints without driving cells, so that every arc
 starts at the port. ``make handoff`` compares the three models of a level
 on every clock-to-output arc and fails if the fast one is not at most 0.90
 of the slow one. On the engine's models ``scan_out[0]`` follows ``clk`` by
-519.6 ps at WC, 418.9 ps at TC and 364.9 ps at BC, and over all 307 arcs
-the BC delay is 0.51 to 0.70 of the WC one, as for the kit's cells (0.54
+519.7 ps at WC, 409.4 ps at TC and 350.6 ps at BC, and over all 307 arcs
+the BC delay is 0.51 to 0.68 of the WC one, as for the kit's cells (0.54
 for a flop's clock to output, 0.66 for an SLVT buffer).
 
 The kit has one set of extraction rules, and the flow extracts each level
@@ -381,7 +388,7 @@ Clock insertion
 The engine's WC model gives the latency from its ``clk`` pin to its
 registers, including the heads' own trees, as clock tree arcs of that pin.
 The figures below are read from the model that ``make handoff`` wrote from
-the layout of commit 08bc354.
+the layout of commit c875c1a.
 
 .. list-table:: Clock tree arcs of ``clk`` in ``mla_engine_WC.lib``, in ps
    :header-rows: 1
@@ -389,20 +396,20 @@ the layout of commit 08bc354.
    * - Edge at the port
      - Earliest, 0 ps slew
      - Latest, 0 ps slew
-     - Latest, 300.7 ps slew
+     - Latest, 266.4 ps slew
    * - rising
-     - 362.7
-     - 476.0
-     - 492.1
+     - 361.4
+     - 458.5
+     - 470.8
    * - falling
-     - 383.9
-     - 504.2
-     - 541.5
+     - 385.6
+     - 485.4
+     - 517.9
 
 The specification allows 590 ps from the engine's port to any flop and
 100 ps of skew across the hierarchy. The latest rising arrival in the
-model, 476.0 ps, stays 114.0 ps inside the 590 ps. The spread between the
-earliest and the latest arrival (113.3 ps) is not the skew, because it
+model, 458.5 ps, stays 131.5 ps inside the 590 ps. The spread between the
+earliest and the latest arrival (97.1 ps) is not the skew, because it
 sets the earliest register under the early derate (0.95) against the
 latest under the late derate (1.05). The flat timing of both levels at SS
 gives 512.5 ps to the latest flop and 54.5 ps of skew over all flops
@@ -493,7 +500,7 @@ its own (``scan_end_scan_out_k_``) beside its ``scan_out`` pin, whose D is
 tied high, so ``scan_out`` is 0 outside shift. Chain 8 holds the ``hclk``
 registers. The lengths below are traced from the final netlists by
 ``scripts/scan_chains.py`` (``make handoff`` on the layout of commit
-08bc354).
+c875c1a).
 
 .. list-table:: Engine scan chains
    :header-rows: 1
@@ -507,25 +514,25 @@ registers. The lengths below are traced from the final netlists by
      - ``scan_out``
    * - 0
      - ``clk``
-     - 14,955
-     - 755
+     - 14,958
+     - 758
+     - 1,775
+     - 8
+     - upright
+   * - 2, 4, 6
+     - ``clk``
+     - 14,959
+     - 759
      - 1,775
      - 8
      - inverted
-   * - 2, 4, 6
-     - ``clk``
-     - 14,956
-     - 756
-     - 1,775
-     - 8
-     - upright
    * - 1, 3, 5, 7
      - ``clk``
-     - 14,964
-     - 756
+     - 14,967
+     - 759
      - 1,776
      - 8
-     - upright
+     - inverted
    * - 8
      - ``hclk``
      - 93
@@ -536,7 +543,7 @@ registers. The lengths below are traced from the final netlists by
 
 An inverted chain gives at ``scan_out`` the complement of the bit that
 entered ``scan_in`` as many cycles earlier as the chain holds flops. A load
-of the longest chain takes 14,964 cycles, 149.6 us at 100 MHz. Inside a
+of the longest chain takes 14,967 cycles, 149.7 us at 100 MHz. Inside a
 head, chains 0, 2, 4 and 6 hold 1,775 flops and do not invert, and chains 1,
 3, 5 and 7 hold 1,776 and invert.
 

@@ -832,8 +832,8 @@ derate. The two levels split that time as below.
    * - Segment
      - Insertion
      - Spread
-   * - engine ``clk`` port to each head's clock pin, a balanced trunk on M6
-       and M7
+   * - engine ``clk`` port to each head's clock pin, a trunk of its own
+       along the spine
      - at most 310 ps
      - 25 ps between the eight pins
    * - head clock pin to each of its flops
@@ -841,11 +841,14 @@ derate. The two levels split that time as below.
      - 50 ps
 
 The split follows the trunk's geometry. The far head pins lie about
-780 um from the west-edge port, and each 100 um stage of a repeated trunk
-costs 33 to 39 ps at SS, so the trunk needs about 290 ps even with the
-buffers and layers tried in record *Engine clock trunk*. A routed head
-measures about 200 ps from its pin. The split was 270 ps and 280 ps before
-layout.
+780 um from the west-edge port. The trunk has one buffer at each column of
+heads, 208 um apart, and each stage costs about 65 ps at SS, so the far
+pins are reached in about 290 ps with the late derate; the near columns
+are delayed to match. Sign-off's extraction reads the trunk's long wires
+slower, and there the far pins come 14 ps over the share (record *Engine:
+query tiles last and the heads' clock trunk*). A routed head measures
+about 200 ps from its pin. The split was 270 ps and 280 ps
+before layout.
 
 Engine ports
 ~~~~~~~~~~~~

@@ -2,8 +2,9 @@ Layout pictures
 ===============
 
 The pictures in this folder show both levels as built by ``make
-handoff``: the engine's layout of commit 08bc354 and the head's of commit
-d6bbc6b, which 08bc354 rebuilt byte for byte in its DEF. They are generated files:
+handoff``: the engine's layout of commit c875c1a and the head's of commit
+d6bbc6b, which 08bc354 rebuilt byte for byte in its DEF and c875c1a did
+not rebuild. They are generated files:
 ``make pictures`` draws them again from the DEFs, route guides and
 congestion reports under ``build/``, with ``scripts/layout_picture.py``
 and ``scripts/congestion_map.py``. Each picture carries its own legend and
@@ -42,9 +43,10 @@ The engine's pictures repeat the spine at twice the scale, west half and
 east half, below the whole die. The four spine stages (``u_column_0`` to
 ``u_column_3``) are red, orange, yellow and green from west to east. In
 the routed pictures, cyan marks the clock trunk: the routed wires of the
-clock nets from the ``clk`` port (cyan square) through the clock buffers
-to the eight head ``clk`` pins, or in the head to the leaf clock
-buffers. The other clock nets (288 in the engine, 972 in the head) are
+clock nets from the ``clk`` port (cyan square) through the trunk's
+buffers and delay chains to the eight head ``clk`` pins, or in the head
+through the clock buffers to the leaf clock buffers. The other clock nets
+(329 in the engine, 972 in the head) are
 not drawn, since at this scale they would hide the cells. The placed
 pictures have no clock tree yet.
 

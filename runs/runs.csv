@@ -90,3 +90,9 @@ own-flat-08bc354-SS,engine and heads flat,final,"commit 08bc354 build, flow's ex
 own-flat-08bc354-signoff-rc,engine and heads flat,final,"commit 08bc354 build, sign-off's parasitics",861.84,27.7,0.0,11.9,,,,,engine-query-status.rst,"FAIL on port to head pins 332.5 ps (310) and spread 28.4 ps (25); insertion 531.4 ps, skew 58.3 ps"
 qk-08bc354,both levels,power and IR (QK^T window),"commit 08bc354 build",,,,,,,,,engine-query-status.rst,"head 99.31 mW, engine 806.96 mW, sum 2.05% at 1.25 x against 3%"
 ci-ac401b1,both levels,continuous integration (.ci/run),"commit ac401b1, clean clone, empty build, empty HOME",,,,,,,,,engine-query-status.rst,"passed in 3768 s at CI's defaults (twelve jobs); jitter runs included"
+trunk-trials-08bc354,engine,final (trials of the heads' clock trunk),"commit 08bc354 placement, scratch flow runs",861.84,4.5,,13.0,,,,,engine-query-last-trunk.rst,"flow's extraction, no derate; stock tree far pins 302.2 ps; 208 um trunk stages without a buffer before the first column 267.7 ps; with ECO balance 267.7-275.4 ps, 7.7 ps apart"
+signoff-c875c1a-engine,engine,sign-off (make signoff-engine with --record),"commit c875c1a build",861.84,24.5,0.0,7.4,,14214 M4.W.3 markers on memory supply pins (766 windows),4623,84.5,engine-query-last-trunk.rst,"SIGNOFF FAIL: levels (the head's report predated the RTL change) and the 'tool:' drc row; 27 pass; -j 8, mutants 5744 s"
+own-flat-c875c1a-SS,engine and heads flat,final,"commit c875c1a build, flow's extraction",861.84,20.1,0.0,34.1,,,,,engine-query-last-trunk.rst,"PASS; port to head pins 287.4-293.3 ps, 5.9 ps apart; insertion 494.8 ps, skew 42.9 ps; hold at FF +1.7 ps"
+own-flat-c875c1a-signoff-rc,engine and heads flat,final,"commit c875c1a build, sign-off's parasitics",861.84,27.7,0.0,31.7,,,,,engine-query-last-trunk.rst,"FAIL on port to head pins 323.7 ps (310) and spread 31.8 ps (25); insertion 522.6 ps, skew 60.5 ps; hold at FF +1.5 ps"
+signoff-c875c1a-head,head,sign-off (make signoff-head with --record),"commit c875c1a build (head layout unchanged)",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,engine-query-last-trunk.rst,"SIGNOFF PASS, 28 checks; run again because its sources list the engine's RTL; -j 7 beside CI"
+signoff-c875c1a-engine-levels,engine,sign-off (levels alone),"commit c875c1a build, after the head's run",,,,,,,,,engine-query-last-trunk.rst,"levels PASS on the head's new report"
