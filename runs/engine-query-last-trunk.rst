@@ -325,3 +325,12 @@ build.
      - 4.15 mV (0.66%)
      - 18.90 mV
 
+CI
+--
+
+``.ci/run`` from a clean clone at c875c1a, with an empty build folder and
+an empty HOME, ``CI_JOBS=8`` and ``NUM_CORES=6``, beside the head's
+sign-off run: passed in 5,554 s. The engine's bench, coverage and mutants
+passed (mutants 3,260 s), as did the head's (1,583 s), the bench runs in
+the four-state simulator with the jitter runs, and the layout,
+equivalence and early checks.

@@ -96,3 +96,4 @@ own-flat-c875c1a-SS,engine and heads flat,final,"commit c875c1a build, flow's ex
 own-flat-c875c1a-signoff-rc,engine and heads flat,final,"commit c875c1a build, sign-off's parasitics",861.84,27.7,0.0,31.7,,,,,engine-query-last-trunk.rst,"FAIL on port to head pins 323.7 ps (310) and spread 31.8 ps (25); insertion 522.6 ps, skew 60.5 ps; hold at FF +1.5 ps"
 signoff-c875c1a-head,head,sign-off (make signoff-head with --record),"commit c875c1a build (head layout unchanged)",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,engine-query-last-trunk.rst,"SIGNOFF PASS, 28 checks; run again because its sources list the engine's RTL; -j 7 beside CI"
 signoff-c875c1a-engine-levels,engine,sign-off (levels alone),"commit c875c1a build, after the head's run",,,,,,,,,engine-query-last-trunk.rst,"levels PASS on the head's new report"
+ci-c875c1a,both levels,continuous integration (.ci/run),"commit c875c1a, clean clone, empty build, empty HOME",,,,,,,,,engine-query-last-trunk.rst,"passed in 5554 s with CI_JOBS=8 NUM_CORES=6 beside the head's sign-off run; engine mutants 3260 s, head 1583 s"
