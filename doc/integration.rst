@@ -290,13 +290,17 @@ Integration notes
   beat would otherwise wait for a release that depends on beats behind it.
   A query beat to a full memory whose last latent tile is in waits for
   ``qry_free``.
-- A latent tile that waits for a free latent buffer while a head's query
-  memory is incomplete for a pair already sent would wait on query beats
-  behind it. The engine then sends that head's missing QUERY beats and its
-  QSCALE beat itself, with undefined data, and the job ends with undefined
-  results. Query beats that arrive after such a job can fill the query
-  memories, where the next job would take them as its own, so apply a core
-  reset before the next job.
+- A head's query memory can be incomplete for a pair already sent while
+  the missing beats will never arrive, because the engine dropped them or
+  because they are queued behind a latent tile that waits for a free
+  latent buffer. The engine then sends that head's missing QUERY beats and
+  its QSCALE beat itself, with undefined data, and the job ends with
+  undefined results. It does so while a latent tile waits for a free
+  latent buffer, and at any time for a head that has dropped a query beat
+  since the last job ended. A stream in the documented order drops no
+  query beat and never gets here. Query beats that arrive after such a job
+  can fill the query memories, where the next job would take them as its
+  own, so apply a core reset before the next job.
 
 Hand-off
 --------

@@ -130,6 +130,7 @@ module mla_engine (
 
   // Scheduler
   logic walk_open;
+  logic job_end;
   logic pair_first;
   logic pair_last;
   logic pair_diag;
@@ -150,6 +151,7 @@ module mla_engine (
     .busy       (busy),
     .done       (done),
     .walk_open  (walk_open),
+    .job_end    (job_end),
     .pair_first (pair_first),
     .pair_last  (pair_last),
     .pair_diag  (pair_diag),
@@ -203,6 +205,7 @@ module mla_engine (
     .in_head    (in_head),
     .in_addr    (in_addr),
     .walk_open  (walk_open),
+    .job_end    (job_end),
     .pair_first (pair_first),
     .pair_last  (pair_last),
     .pair_diag  (pair_diag),

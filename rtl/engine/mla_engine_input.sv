@@ -18,6 +18,7 @@ module mla_engine_input (
 
   // scheduler
   input  logic         walk_open,
+  input  logic         job_end,
   input  logic         pair_first,
   input  logic         pair_last,
   input  logic         pair_diag,
@@ -141,6 +142,11 @@ module mla_engine_input (
   logic       pair_send;
   logic [7:0] query_room;
   logic [7:0] fill_need;
+  logic [7:0] refill_need;
+  logic [7:0] fill_mask;
+  logic       latent_wait;
+  logic       query_drop;
+  logic       fill_send;
   logic [5:0] query_beats [8];
   logic [7:0] scale_taken;
   logic       fill;
@@ -154,57 +160,73 @@ module mla_engine_input (
     take = 1'b0;
     send = 1'b0;
     pair_send = 1'b0;
-    if (head_valid && pace == 2'd0 && !bist_mode) begin
-      case (beat_kind)
-        KIND_LATENT: begin
-          if (tile_active) begin
+    query_drop = 1'b0;
+    fill_send = 1'b0;
+    if (pace == 2'd0 && !bist_mode) begin
+      if (head_valid) begin
+        case (beat_kind)
+          KIND_LATENT: begin
+            if (tile_active) begin
+              take = 1'b1;
+              send = 1'b1;
+            end else if (!walk_open) begin
+              take = 1'b1;
+            end else if (latent_credit != 2'd0) begin
+              // Send the pair command with the tile's first beat, so that
+              // the tile streams at one beat a cycle.
+              pair_send = 1'b1;
+              take = 1'b1;
+              send = 1'b1;
+            end
+          end
+          KIND_QUERY, KIND_QSCALE: begin
+            // A beat for a full query memory waits only if the pair that
+            // frees it is already in. Otherwise it is dropped, because its
+            // release may depend on latent beats queued behind it.
+            if (!query_full[beat_head]) begin
+              take = 1'b1;
+              send = query_room[beat_head];
+              query_drop = !query_room[beat_head];
+            end else if (!release_owed[beat_head]) begin
+              take = 1'b1;
+              query_drop = 1'b1;
+            end
+          end
+          KIND_WEIGHT, KIND_WSCALE: begin
             take = 1'b1;
-            send = 1'b1;
-          end else if (!walk_open) begin
-            take = 1'b1;
-          end else if (latent_credit != 2'd0) begin
-            // Send the pair command with the tile's first beat, so that
-            // the tile streams at one beat a cycle.
-            pair_send = 1'b1;
-            take = 1'b1;
-            send = 1'b1;
-          end else if (fill) begin
             send = 1'b1;
           end
-        end
-        KIND_QUERY, KIND_QSCALE: begin
-          // A beat for a full query memory waits only if the pair that
-          // frees it is already in. Otherwise it is dropped, because its
-          // release may depend on latent beats queued behind it.
-          if (!query_full[beat_head]) begin
-            take = 1'b1;
-            send = query_room[beat_head];
-          end else if (!release_owed[beat_head]) begin
+          default: begin
             take = 1'b1;
           end
-        end
-        KIND_WEIGHT, KIND_WSCALE: begin
-          take = 1'b1;
-          send = 1'b1;
-        end
-        default: begin
-          take = 1'b1;
-        end
-      endcase
+        endcase
+      end
+
+      // Fill a query memory in a cycle without a beat to send
+      if (!send && fill) begin
+        send = 1'b1;
+        fill_send = 1'b1;
+      end
     end
   end
 
   assign pair_issue = pair_send;
 
-  // Complete a query tile whose pairs are in when a latent tile waits for a
-  // credit. The credit can depend on that tile, whose missing beats would be
-  // behind the waiting beat, so the engine sends the rest itself. Its
-  // results are undefined, and a stream in order never gets here.
+  // Complete a started query tile whose missing beats would never come.
+  // While a latent tile waits for a credit, that credit can depend on the
+  // tile, whose beats would be behind the waiting beat. A head that has
+  // dropped a query beat in this job may have dropped beats of the tile.
+  // The engine then sends the rest itself, with undefined results. A
+  // stream in order never gets here.
+  assign latent_wait = head_valid && beat_kind == KIND_LATENT && !tile_active && walk_open
+                       && latent_credit == 2'd0;
+  assign fill_mask = latent_wait ? fill_need : refill_need;
+
   always_comb begin
     fill = 1'b0;
     fill_head = '0;
     for (int head = 7; head >= 0; head--) begin
-      if (fill_need[head]) begin
+      if (fill_mask[head]) begin
         fill = 1'b1;
         fill_head = 3'(head);
       end
@@ -215,7 +237,7 @@ module mla_engine_input (
     issue_kind = beat_kind;
     issue_head = beat_head;
     issue_addr = head_beat[264:256];
-    if (beat_kind == KIND_LATENT && !tile_active && walk_open && latent_credit == 2'd0) begin
+    if (fill_send) begin
       issue_head = fill_head;
       if (query_beats[fill_head] != 6'd32) begin
         issue_kind = KIND_QUERY;
@@ -318,6 +340,7 @@ module mla_engine_input (
     logic       scale_beat;
     logic [2:0] owed;
     logic [2:0] started;
+    logic       dropped;
 
     assign query_beat = send && issue_head == 3'(head) && issue_kind == KIND_QUERY;
     assign scale_beat = send && issue_head == 3'(head) && issue_kind == KIND_QSCALE;
@@ -363,6 +386,20 @@ module mla_engine_input (
     end
 
     assign fill_need[head] = started != 3'd0 && !query_full[head];
+
+    // Note a query beat dropped in this job. A drop after the job's end
+    // belongs to the next job.
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        dropped <= 1'b0;
+      end else if (query_drop && beat_head == 3'(head)) begin
+        dropped <= 1'b1;
+      end else if (job_end) begin
+        dropped <= 1'b0;
+      end
+    end
+
+    assign refill_need[head] = fill_need[head] && dropped;
 
     started_bounded : assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
       !(started == 3'd7 && pair_send && pair_first) && !(started == 3'd0 && qry_free[head]));

@@ -17,6 +17,7 @@ module mla_engine_sched (
   output logic        busy,
   output logic        done,
   output logic        walk_open,
+  output logic        job_end,
   output logic        pair_first,
   output logic        pair_last,
   output logic        pair_diag,
@@ -29,7 +30,7 @@ module mla_engine_sched (
   logic [7:0]  step;
   logic        walk_done;
   logic [17:0] out_count;
-  logic        job_end;
+  logic        finished;
 
   // Name the next pair. Step 0 is the diagonal tile, step s > 0 is key
   // tile s - 1, and step i ends query tile i.
@@ -38,7 +39,8 @@ module mla_engine_sched (
   assign pair_last = step == query_tile;
   assign walk_open = busy & !walk_done;
 
-  assign job_end = walk_done && latent_idle && out_count == {tiles, 10'd0};
+  assign finished = walk_done && latent_idle && out_count == {tiles, 10'd0};
+  assign job_end = busy && finished;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
