@@ -1010,8 +1010,8 @@ module mla_engine_tb;
         seen = '{stream_next, out_index, int'(pairs_value), int'(status_phase)};
         moved_ns = $realtime;
       end else if ($realtime - moved_ns > 100000.0) begin
-        fail($sformatf("no beat, pair or phase change for 100 us: %0d of %0d job beats in, %0d of %0d output beats out, %0d pairs",
-                       stream_next - job_first, job_last - job_first, out_index, out_expected, pairs_value));
+        fail($sformatf("engine stopped, no beat, pair or phase change for 100 us: %0d of %0d job beats in, %0d of %0d output beats out, %0d pairs, STATUS %08h",
+                       stream_next - job_first, job_last - job_first, out_index, out_expected, pairs_value, status_value));
         finish_run();
       end
       if ((hold_waiting[0] && !hold_release[0]) || (hold_waiting[1] && !hold_release[1])) begin
@@ -1057,7 +1057,7 @@ module mla_engine_tb;
         seen[0] = stream_next;
         moved_ns = $realtime;
       end else if ($realtime - moved_ns > 100000.0) begin
-        fail($sformatf("no beat taken for 100 us after the last output beat: %0d of %0d job beats in",
+        fail($sformatf("engine stopped, no beat taken for 100 us after the last output beat: %0d of %0d job beats in",
                        stream_next - job_first, job_last - job_first));
         stream_abort = 1'b1;
         wait (!stream_busy);
@@ -1720,6 +1720,19 @@ module mla_engine_tb;
     finish_job(tiles);
   endtask
 
+  // Run the job from job_first to job_last with only its framing checked,
+  // since its output values are undefined, then restore the case's job
+  task automatic framing_job(input int job_tiles);
+    out_values_on = 1'b0;
+    start_job(job_tiles);
+    run_job();
+    finish_job(job_tiles);
+    out_values_on = 1'b1;
+    job_first = n_load;
+    job_last = n_load + n_stream;
+    job_out = n_out;
+  endtask
+
   // Copy the job beats behind the case's own, with one more beat, a copy of
   // beat copy_of, inserted ahead of beat insert_at
   task automatic surplus_job(input string where, input int insert_at, input int copy_of);
@@ -1741,15 +1754,7 @@ module mla_engine_tb;
     job_last = last;
     progress($sformatf("surplus job: QUERY beat of head %0d, in_addr %0d, sent again %s",
                        in_mem[copy_of][267:265], in_mem[copy_of][264:256], where));
-
-    // Output values are undefined, so only the framing is checked
-    out_values_on = 1'b0;
-    start_job(tiles);
-    run_job();
-    finish_job(tiles);
-    out_values_on = 1'b1;
-    job_first = n_load;
-    job_last = n_load + n_stream;
+    framing_job(tiles);
   endtask
 
   // copy count beats from first to the end of the stream
@@ -1760,61 +1765,48 @@ module mla_engine_tb;
     end
   endfunction
 
-  // Send a job of three query tiles with its six latent tiles first and
-  // every query beat after them, built from the case's tiles in turn
-  task automatic query_last_job();
-    localparam int JobTiles = 3;
-    localparam int QueryTileBeats = Heads * QueryBeats;
-    int latent_first [JobTiles];
-    int query_first [JobTiles];
-    int found;
-    int block;
-    int last;
-    int latent_count;
-    int query_count;
-    int scale_count;
+  // copy the beats of heads first_head to end_head - 1 of a query tile
+  function automatic void append_query_heads(inout int last, input int first, input int first_head, input int end_head);
+    for (int b = 0; b < Heads * QueryBeats; b++) begin
+      if (in_mem[first + b][267:265] >= first_head && in_mem[first + b][267:265] < end_head) begin
+        in_mem[last] = in_mem[first + b];
+        last++;
+      end
+    end
+  endfunction
 
-    // find the case's latent and query tiles
-    found = 0;
+  // latent tiles of the case that query beats follow
+  localparam int CaseTilesMax = 64;
+  int case_latent_first [CaseTilesMax];
+  int case_query_first [CaseTilesMax];
+  int case_found = 0;
+
+  task automatic find_case_tiles();
+    int block;
+    case_found = 0;
     block = -1;
-    for (int i = n_load; i < n_load + n_stream && found < tiles && found < JobTiles; i++) begin
+    for (int i = n_load; i < n_load + n_stream && case_found < tiles && case_found < CaseTilesMax; i++) begin
       if (in_mem[i][270:268] == KindLatent) begin
         if (i == n_load || in_mem[i - 1][270:268] != KindLatent) begin
           block = i;
         end
       end else if (in_mem[i - 1][270:268] == KindLatent && block >= 0) begin
-        latent_first[found] = block;
-        query_first[found] = i;
-        found++;
+        case_latent_first[case_found] = block;
+        case_query_first[case_found] = i;
+        case_found++;
       end
     end
-    if (found == 0) begin
+    if (case_found == 0) begin
       fail($sformatf("case %s has no latent tile followed by query beats", case_dir));
       finish_run();
     end
-    last = n_load + n_stream;
-    if (last + pairs_of(JobTiles) * LatentBeats + JobTiles * QueryTileBeats > InDepth) begin
-      fail("query tiles last: no room for the job beats");
-      finish_run();
-    end
+  endtask
 
-    // send latent tile i, then tiles 0 to i - 1, for each query tile
-    job_first = last;
-    for (int i = 0; i < JobTiles; i++) begin
-      append_beats(last, latent_first[i % found], LatentBeats);
-      for (int k = 0; k < i; k++) begin
-        append_beats(last, latent_first[k % found], LatentBeats);
-      end
-    end
-
-    // append each query tile's beats, head by head
-    for (int i = 0; i < JobTiles; i++) begin
-      append_beats(last, query_first[i % found], QueryTileBeats);
-    end
-    job_last = last;
-    job_out = JobTiles * Heads * OutputBeats;
-
-    // check the beat count of each kind
+  // check the beat count of each kind in a built job of job_tiles query tiles
+  task automatic check_beat_kinds(input string what, input int job_tiles);
+    int latent_count;
+    int query_count;
+    int scale_count;
     latent_count = 0;
     query_count = 0;
     scale_count = 0;
@@ -1823,28 +1815,18 @@ module mla_engine_tb;
       query_count += in_mem[i][270:268] == KindQuery;
       scale_count += in_mem[i][270:268] == KindQscale;
     end
-    if (latent_count != pairs_of(JobTiles) * LatentBeats || query_count != JobTiles * Heads * (QueryBeats - 1)
-        || scale_count != JobTiles * Heads) begin
-      fail($sformatf("query tiles last: %0d LATENT, %0d QUERY and %0d QSCALE beats from case %s",
-                     latent_count, query_count, scale_count, case_dir));
+    if (latent_count != pairs_of(job_tiles) * LatentBeats || query_count != job_tiles * Heads * (QueryBeats - 1)
+        || scale_count != job_tiles * Heads) begin
+      fail($sformatf("%s: %0d LATENT, %0d QUERY and %0d QSCALE beats from case %s",
+                     what, latent_count, query_count, scale_count, case_dir));
       finish_run();
     end
-    progress($sformatf("query tiles last: %0d latent tiles, then the query beats of %0d query tiles, %0d beats",
-                       pairs_of(JobTiles), JobTiles, job_last - job_first));
+  endtask
 
-    // Output values are undefined, so only the framing is checked
-    out_values_on = 1'b0;
-    start_job(JobTiles);
-    run_job();
-    finish_job(JobTiles);
-    out_values_on = 1'b1;
-    job_first = n_load;
-    job_last = n_load + n_stream;
-    job_out = n_out;
-
-    // Reset the core, because query beats left over from such a job stay
-    // in the query memories, where the next job would take them
-    progress("core reset after the job with its query tiles last");
+  // Reset the core after a job outside the order, check what the reset
+  // clears and keeps, then run the case on the kept weights bit-exact
+  task automatic reset_and_check(input string what, input int config_tiles);
+    progress({"core reset after the job with ", what});
     core_reset_assert();
     wait_status(StatusCoreReset, 1'b1, 60, "core reset");
     repeat (20) @(posedge clk);
@@ -1854,7 +1836,7 @@ module mla_engine_tb;
     if (status_value[StatusBusy] !== 1'b0 || status_value[StatusDone] !== 1'b0) begin
       fail($sformatf("STATUS after the core reset reads %08h", status_value));
     end
-    expect_read(AddrConfig, JobTiles, "CONFIG kept over a core reset");
+    expect_read(AddrConfig, config_tiles, "CONFIG kept over a core reset");
     expect_read(AddrPairs, 32'h0, "PAIRS after the core reset");
     expect_read(AddrCycles, 32'h0, "CYCLES after the core reset");
 
@@ -1863,6 +1845,102 @@ module mla_engine_tb;
     start_job(tiles);
     run_job();
     finish_job(tiles);
+  endtask
+
+  // Send a job of three query tiles with its six latent tiles first and
+  // every query beat after them, built from the case's tiles in turn
+  task automatic query_last_job();
+    localparam int JobTiles = 3;
+    localparam int QueryTileBeats = Heads * QueryBeats;
+    int last;
+
+    // find the case's latent and query tiles
+    find_case_tiles();
+    last = n_load + n_stream;
+    if (last + pairs_of(JobTiles) * LatentBeats + JobTiles * QueryTileBeats > InDepth) begin
+      fail("query tiles last: no room for the job beats");
+      finish_run();
+    end
+
+    // send latent tile i, then tiles 0 to i - 1, for each query tile
+    job_first = last;
+    for (int i = 0; i < JobTiles; i++) begin
+      append_beats(last, case_latent_first[i % case_found], LatentBeats);
+      for (int k = 0; k < i; k++) begin
+        append_beats(last, case_latent_first[k % case_found], LatentBeats);
+      end
+    end
+
+    // append each query tile's beats, head by head
+    for (int i = 0; i < JobTiles; i++) begin
+      append_beats(last, case_query_first[i % case_found], QueryTileBeats);
+    end
+    job_last = last;
+    job_out = JobTiles * Heads * OutputBeats;
+
+    // check the beat count of each kind
+    check_beat_kinds("query tiles last", JobTiles);
+    progress($sformatf("query tiles last: %0d latent tiles, then the query beats of %0d query tiles, %0d beats",
+                       pairs_of(JobTiles), JobTiles, job_last - job_first));
+    framing_job(JobTiles);
+
+    // Reset the core, because query beats left over from such a job stay
+    // in the query memories, where the next job would take them
+    reset_and_check("its query tiles last", JobTiles);
+  endtask
+
+  // Send a job of two query tiles that starts with the query beats of
+  // query tile 0 and, for heads 0 to early_heads - 1, of query tile 1,
+  // then latent tiles 0 and 1, query tile 1 of the other heads and latent
+  // tile 0, built from the case's tiles
+  task automatic query_early_job(input int early_heads);
+    localparam int JobTiles = 2;
+    localparam int QueryTileBeats = Heads * QueryBeats;
+    int last;
+    int early_beats;
+    string what;
+
+    // find the case's latent and query tiles
+    find_case_tiles();
+    last = n_load + n_stream;
+    if (last + pairs_of(JobTiles) * LatentBeats + JobTiles * QueryTileBeats > InDepth) begin
+      fail("query tile 1 early: no room for the job beats");
+      finish_run();
+    end
+
+    // send query tile 0, then the early heads of query tile 1
+    job_first = last;
+    append_beats(last, case_query_first[0], QueryTileBeats);
+    append_query_heads(last, case_query_first[1 % case_found], 0, early_heads);
+    early_beats = last - job_first - QueryTileBeats;
+
+    // send latent tiles 0 and 1, the other heads of query tile 1, then latent tile 0
+    append_beats(last, case_latent_first[0], LatentBeats);
+    append_beats(last, case_latent_first[1 % case_found], LatentBeats);
+    append_query_heads(last, case_query_first[1 % case_found], early_heads, Heads);
+    append_beats(last, case_latent_first[0], LatentBeats);
+    job_last = last;
+    job_out = JobTiles * Heads * OutputBeats;
+
+    // check the beat count of each kind and of the early heads
+    what = $sformatf("query tile 1 early in heads 0 to %0d", early_heads - 1);
+    check_beat_kinds(what, JobTiles);
+    if (early_beats != early_heads * QueryBeats) begin
+      fail($sformatf("%s: %0d beats of query tile 1 ahead of latent tile 0, expected %0d",
+                     what, early_beats, early_heads * QueryBeats));
+      finish_run();
+    end
+    if (early_heads < Heads) begin
+      progress($sformatf("%s: query tile 0, query tile 1 of heads 0 to %0d, latent tiles 0 and 1, query tile 1 of heads %0d to %0d, latent tile 0, %0d beats",
+                         what, early_heads - 1, early_heads, Heads - 1, job_last - job_first));
+    end else begin
+      progress($sformatf("%s: query tiles 0 and 1, then latent tiles 0, 1 and 0, %0d beats",
+                         what, job_last - job_first));
+    end
+    framing_job(JobTiles);
+
+    // reset the core, as after every stream outside the order
+    reset_and_check(what, JobTiles);
   endtask
 
   // test: late_query
@@ -1908,7 +1986,8 @@ module mla_engine_tb;
     end
     surplus = "all";
     void'($value$plusargs("surplus=%s", surplus));
-    if (surplus != "all" && surplus != "after_tile" && surplus != "before_qscale" && surplus != "query_last") begin
+    if (surplus != "all" && surplus != "after_tile" && surplus != "before_qscale" && surplus != "query_last"
+        && surplus != "query_early" && surplus != "query_early_some") begin
       fail({"unknown +surplus=", surplus});
       finish_run();
     end
@@ -1930,7 +2009,7 @@ module mla_engine_tb;
     end
 
     // the engine takes an ordinary job again
-    if (surplus != "query_last") begin
+    if (surplus == "all" || surplus == "after_tile" || surplus == "before_qscale") begin
       progress("ordinary job after the surplus beats");
       start_job(tiles);
       run_job();
@@ -1940,6 +2019,14 @@ module mla_engine_tb;
     // send every query beat after the latent tiles
     if (surplus == "all" || surplus == "query_last") begin
       query_last_job();
+    end
+
+    // send query tile 1 ahead of latent tile 0, in every head and in half of them
+    if (surplus == "all" || surplus == "query_early") begin
+      query_early_job(Heads);
+    end
+    if (surplus == "all" || surplus == "query_early_some") begin
+      query_early_job(Heads / 2);
     end
   endtask
 
@@ -2537,7 +2624,7 @@ module mla_engine_tb;
       "workload": limit_us = 600.0;
       "virus": limit_us = 300.0;
       "stalls": limit_us = 800.0;
-      "late_query": limit_us = 1300.0;
+      "late_query": limit_us = 1800.0;
       "core_reset": limit_us = 500.0;
       "fabric_reset", "sparse": limit_us = 300.0;
       "one_tile": limit_us = 150.0;
