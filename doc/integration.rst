@@ -360,8 +360,8 @@ from the functional constraints without driving cells, so that every arc
 starts at the port. ``make handoff`` compares the three models of a level
 on every clock-to-output arc and fails if the fast one is not at most 0.90
 of the slow one. On the engine's models ``scan_out[0]`` follows ``clk`` by
-519.7 ps at WC, 409.4 ps at TC and 350.6 ps at BC, and over all 307 arcs
-the BC delay is 0.51 to 0.68 of the WC one, as for the kit's cells (0.54
+494.1 ps at WC, 393.6 ps at TC and 340.9 ps at BC, and over all 307 arcs
+the BC delay is 0.51 to 0.69 of the WC one, as for the kit's cells (0.54
 for a flop's clock to output, 0.66 for an SLVT buffer).
 
 The kit has one set of extraction rules, and the flow extracts each level
@@ -383,8 +383,8 @@ layout, and neither GDS holds them. Each head joins their M4 supply pins
 from its M5 straps with two-cut vias whose M4 landing (216 by 96 nm) lies
 inside the pin. Merge the memories' layout into the engine's GDS before a
 full-chip DRC. Without it, each landing stands alone and breaks M4.W.3 (an
-M4 height of four minimum widths), 13,508 times in the engine's sampled
-windows (record *Whole sign-off runs*).
+M4 height of four minimum widths), 14,214 times in the engine's sampled
+windows (record *Engine: query tiles ahead of their latent tiles*).
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -392,7 +392,7 @@ Clock insertion
 The engine's WC model gives the latency from its ``clk`` pin to its
 registers, including the heads' own trees, as clock tree arcs of that pin.
 The figures below are read from the model that ``make handoff`` wrote from
-the layout of commit c875c1a.
+the layout of commit 15ad07f.
 
 .. list-table:: Clock tree arcs of ``clk`` in ``mla_engine_WC.lib``, in ps
    :header-rows: 1
@@ -400,26 +400,26 @@ the layout of commit c875c1a.
    * - Edge at the port
      - Earliest, 0 ps slew
      - Latest, 0 ps slew
-     - Latest, 266.4 ps slew
+     - Latest, 265.0 ps slew
    * - rising
-     - 361.4
-     - 458.5
-     - 470.8
+     - 362.9
+     - 460.6
+     - 472.8
    * - falling
-     - 385.6
-     - 485.4
-     - 517.9
+     - 385.5
+     - 487.2
+     - 519.8
 
 The specification allows 590 ps from the engine's port to any flop and
 100 ps of skew across the hierarchy. The latest rising arrival in the
-model, 458.5 ps, stays 131.5 ps inside the 590 ps. The spread between the
-earliest and the latest arrival (97.1 ps) is not the skew, because it
+model, 460.6 ps, stays 129.4 ps inside the 590 ps. The spread between the
+earliest and the latest arrival (97.7 ps) is not the skew, because it
 sets the earliest register under the early derate (0.95) against the
 latest under the late derate (1.05). The flat timing of both levels at SS
-gives 512.5 ps to the latest flop and 54.5 ps of skew over all flops
-(record *Engine: surplus query beats and STATUS pairs*). The model and
+gives 497.5 ps to the latest flop and 48.4 ps of skew over all flops
+(record *Engine: query tiles ahead of their latent tiles*). The model and
 that figure come from the flow's extraction; on sign-off's own extraction
-the same flat timing gives 531.4 ps and 58.3 ps, so allow about 19 ps
+the same flat timing gives 519.7 ps and 64.3 ps, so allow about 22 ps
 more than the model's arcs where the chip's tree is balanced to them.
 
 Since the port budgets are measured from a register near the mean
@@ -504,7 +504,7 @@ its own (``scan_end_scan_out_k_``) beside its ``scan_out`` pin, whose D is
 tied high, so ``scan_out`` is 0 outside shift. Chain 8 holds the ``hclk``
 registers. The lengths below are traced from the final netlists by
 ``scripts/scan_chains.py`` (``make handoff`` on the layout of commit
-c875c1a).
+15ad07f).
 
 .. list-table:: Engine scan chains
    :header-rows: 1
@@ -518,25 +518,25 @@ c875c1a).
      - ``scan_out``
    * - 0
      - ``clk``
-     - 14,958
-     - 758
-     - 1,775
-     - 8
-     - upright
-   * - 2, 4, 6
-     - ``clk``
      - 14,959
      - 759
      - 1,775
      - 8
      - inverted
+   * - 2, 4, 6
+     - ``clk``
+     - 14,960
+     - 760
+     - 1,775
+     - 8
+     - upright
    * - 1, 3, 5, 7
      - ``clk``
-     - 14,967
-     - 759
+     - 14,968
+     - 760
      - 1,776
      - 8
-     - inverted
+     - upright
    * - 8
      - ``hclk``
      - 93
@@ -547,7 +547,7 @@ c875c1a).
 
 An inverted chain gives at ``scan_out`` the complement of the bit that
 entered ``scan_in`` as many cycles earlier as the chain holds flops. A load
-of the longest chain takes 14,967 cycles, 149.7 us at 100 MHz. Inside a
+of the longest chain takes 14,968 cycles, 149.7 us at 100 MHz. Inside a
 head, chains 0, 2, 4 and 6 hold 1,775 flops and do not invert, and chains 1,
 3, 5 and 7 hold 1,776 and invert.
 

@@ -138,13 +138,13 @@ A head's SRAMs draw 81.8 mW in the virus run's window, and its logic 17.2 mW.
 Figures
 -------
 
-The virus run's figures come from the build of commit c875c1a: from the
+The virus run's figures come from the build of commit 15ad07f: from the
 sign-off runs of both levels, each head counted at the head's power, and
 from the grid check (``make grid-drop``). The QK^T window's come from the
 build of commit 08bc354, from the head's run on that window (``-D
 window=qk``) and an engine run from a copy of its configuration with that
-window and the head's QK^T power. The records *Engine: query tiles last
-and the heads' clock trunk* and *Engine: surplus query beats and STATUS
+window and the head's QK^T power. The records *Engine: query tiles
+ahead of their latent tiles* and *Engine: surplus query beats and STATUS
 pairs* have the whole tables, drawn by ``scripts/ir_table.py``, and the
 maps are drawn by ``make ir-maps``.
 
@@ -158,7 +158,7 @@ maps are drawn by ``make ir-maps``.
      - At 1.25 times
    * - virus run, 163,369.773 to 163,510.870 ns
      - 99.04 mW
-     - 804.65 mW
+     - 804.86 mW
      - 10.30 mV (1.64%, VSS)
      - 12.88 mV (2.04%)
    * - QK^T, 85,675.321 to 85,816.418 ns of the workload run

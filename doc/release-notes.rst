@@ -17,20 +17,24 @@ Registers):
   ``bist_fail`` as the core held them in one cycle, so the read that
   first shows ``bist_done`` gives the run's ``bist_fail``. These bits now
   lag the core by up to five ``hclk`` cycles, two more than before.
-* A latent tile that waits for a free latent buffer while a head's query
-  tile for a pair already sent is incomplete no longer stops the engine.
-  The engine completes that query tile itself, with undefined results.
-  Apply a core reset after such a stream, because late query beats can
-  stay in the query memories.
+* A head's query tile for a pair already sent whose missing beats would
+  never arrive no longer stops the engine: the engine completes that
+  query tile itself, with undefined results. This happens while a latent
+  tile waits for a free latent buffer, or once the head has dropped a
+  query beat in the job, as when a job's second query tile comes ahead of
+  its first latent tile. Apply a core reset after such a stream, because
+  late query beats can stay in the query memories.
 
 The engine was laid out again from synthesis, with the heads' clock pins
-on a trunk of their own along the spine (record *Engine: query tiles last
-and the heads' clock trunk*). On that build the head's sign-off run ended
-in SIGNOFF PASS, and the engine's passed every check but the same 'tool:'
-DRC row as 1.0 and its levels check, which passed in a run of its own
-after the head's. The heads' clock pins meet the plan's 310 ps and 25 ps
-on the flow's extraction (293.3 ps, 5.9 ps apart) but not on sign-off's
-(323.7 ps, 31.8 ps apart), while the whole insertion and skew hold. The documents also correct several statements of 1.0
+on a trunk of their own along the spine (records *Engine: query tiles
+last and the heads' clock trunk* and *Engine: query tiles ahead of their
+latent tiles*). On the build of commit 15ad07f the head's sign-off run
+ended in SIGNOFF PASS, and the engine's passed every check but the same
+'tool:' DRC row as 1.0 and its levels check, which passed in a run of its
+own after the head's. The heads' clock pins meet the plan's 310 ps and
+25 ps on the flow's extraction (296.1 ps, 6.6 ps apart) but not on
+sign-off's (320.8 ps, 27.1 ps apart), while the whole insertion and skew
+hold. The documents also correct several statements of 1.0
 that did not match the design (BIST element times, the skid buffer, the
 pair command's timing, CONFIG forwarding) and state register read values
 that were left open.

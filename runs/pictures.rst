@@ -2,9 +2,10 @@ Layout pictures
 ===============
 
 The pictures in this folder show both levels as built by ``make
-handoff``: the engine's layout of commit c875c1a and the head's of commit
-d6bbc6b, which 08bc354 rebuilt byte for byte in its DEF and c875c1a did
-not rebuild. They are generated files:
+handoff``: the engine's layout of commit 15ad07f and the head's of commit
+d6bbc6b, which 08bc354 rebuilt byte for byte in its DEF and later builds
+did not rebuild. The head's pictures name commit 15ad07f, where they were
+drawn again from the same DEF. They are generated files:
 ``make pictures`` draws them again from the DEFs, route guides and
 congestion reports under ``build/``, with ``scripts/layout_picture.py``
 and ``scripts/congestion_map.py``. Each picture carries its own legend and
@@ -56,9 +57,8 @@ Routing congestion
 ``head_congestion.png`` and ``engine_congestion.png`` show GCell usage at
 global route. The congestion report lists only the GCells that
 overflowed, each with its capacity and usage summed over the layers of
-one direction: 15 in the head (13 horizontal, 2 vertical) and 44 in the
-engine (42 horizontal, 2 vertical). These are the red squares in white
-frames. The report holds no other GCell, so the coloured map behind them
+one direction: 15 in the head (13 horizontal, 2 vertical) and 30 in the
+engine. These are the red squares in white frames. The report holds no other GCell, so the coloured map behind them
 comes from the route guides. For every 0.57 um GCell the colour is the
 number of nets whose guides cover it on each routing layer, over the
 tracks of those layers, in the fuller of the two directions. A macro's

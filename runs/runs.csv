@@ -97,3 +97,9 @@ own-flat-c875c1a-signoff-rc,engine and heads flat,final,"commit c875c1a build, s
 signoff-c875c1a-head,head,sign-off (make signoff-head with --record),"commit c875c1a build (head layout unchanged)",197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,engine-query-last-trunk.rst,"SIGNOFF PASS, 28 checks; run again because its sources list the engine's RTL; -j 7 beside CI"
 signoff-c875c1a-engine-levels,engine,sign-off (levels alone),"commit c875c1a build, after the head's run",,,,,,,,,engine-query-last-trunk.rst,"levels PASS on the head's new report"
 ci-c875c1a,both levels,continuous integration (.ci/run),"commit c875c1a, clean clone, empty build, empty HOME",,,,,,,,,engine-query-last-trunk.rst,"passed in 5554 s with CI_JOBS=8 NUM_CORES=6 beside the head's sign-off run; engine mutants 3260 s, head 1583 s"
+signoff-15ad07f-head,head,sign-off (make signoff-head with --record),commit 15ad07f build (head layout unchanged),197.64,24.7,0.0,20.2,,0 (80 windows),9622,56.3,engine-query-early.rst,"SIGNOFF PASS, 28 checks; run again because its sources list the engine's RTL; -j 7, mutants 4647 s"
+signoff-15ad07f-engine,engine,sign-off (make signoff-engine with --record),commit 15ad07f build,861.84,34.9,0.0,18.0,,14214 M4.W.3 markers on memory supply pins (766 windows),4604,84.5,engine-query-early.rst,"SIGNOFF FAIL: levels (ran while the head's run had emptied its report) and the 'tool:' drc row; 27 pass; -j 8 beside the head's mutants, mutants 6061 s"
+signoff-15ad07f-engine-levels,engine,sign-off (levels alone),"commit 15ad07f build, after the head's run",,,,,,,,,engine-query-early.rst,levels PASS on the head's new report
+own-flat-15ad07f-SS,engine and heads flat,final,"commit 15ad07f build, flow's extraction",861.84,20.1,0.0,48.7,,,,,engine-query-early.rst,"PASS; head pins 289.4-296.1 ps, spread 6.6 ps; insertion 497.5 ps, skew 48.4 ps; hold at FF +14.6 ps"
+own-flat-15ad07f-signoff-rc,engine and heads flat,final,"commit 15ad07f build, sign-off's parasitics",861.84,27.7,0.0,46.4,,,,,engine-query-early.rst,"FAIL on port to head pins 320.8 ps (310) and spread 27.1 ps (25); insertion 519.7 ps, skew 64.3 ps; hold at FF +18.0 ps"
+trunk-trial-wide-15ad07f,engine,final (trial of 0.16 um trunk wires),"commit 15ad07f placement, scratch flow run",861.84,-14.7,,13.4,,,,,engine-query-early.rst,"far column 259.3 ps on the flow's extraction, 300.6 ps and pins 60 ps apart on sign-off's, which gives the wide wires a default wire's resistance; not kept"

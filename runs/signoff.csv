@@ -4,19 +4,19 @@ engine,bench_qk_end_ns,85816.4
 engine,bench_qk_start_ns,85675.3
 engine,bench_virus_end_ns,163511
 engine,bench_virus_start_ns,163370
-engine,cell_area_um2,4623.16
+engine,cell_area_um2,4603.88
 engine,core_area_um2,375567
 engine,die_area_um2,376969
 engine,excepted_endpoints,531
 engine,exceptions,14
-engine,hold_slack_ns,0.007411
+engine,hold_slack_ns,0.017973
 engine,max_delays_ns,3.222
 engine,period_ns,1.111
-engine,power_mw,804.65
-engine,setup_slack_ns,0.024547
-engine,synth_cells,13922
-engine,timed_endpoints,45225
-engine,wire_length_um,667777
+engine,power_mw,804.863
+engine,setup_slack_ns,0.034885
+engine,synth_cells,13998
+engine,timed_endpoints,45273
+engine,wire_length_um,667732
 head,bench_pair_cycles,35866
 head,bench_qk_end_ns,85816.4
 head,bench_qk_start_ns,85675.3
