@@ -140,7 +140,11 @@ build/signoff/engine-levels``):
      - 14,214 M4.W.3 markers ('tool:')
 
 The bench's runs took 540 s in Verilator and the engine's mutants 6,061 s
-beside the head's run.
+beside the head's run. With the head's views written from its sign-off
+extraction (``make head-views-signoff-rc``, then ``signoff run
+signoff/engine.toml --only slack,electrical -D
+head_views=build/head/views_signoff_rc``), both checks pass with setup
++39.4 ps and hold +18.0 ps.
 
 Flat timing and the clock split
 -------------------------------
