@@ -83,7 +83,10 @@ stage). The head's stages were unchanged. Synthesis gave 13,998 cells of
 the engine's own (13,922 before), 6,167 of them registers (eight more,
 the notes of dropped beats). After layout the engine has 33,601 cells
 (33,927) and 4,603.9 um2 of cells, and the levels 519,865 cells. The
-clock trunk and its ECO ran as before:
+layout comes from the flow alone: every ECO script of the earlier build
+(``flow/engine/eco.tcl`` with its clock balance) runs in this one too, and
+no script or patch was left unused. The clock trunk and its ECO ran as
+before:
 
 .. code-block:: text
 
