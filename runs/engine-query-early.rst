@@ -220,3 +220,10 @@ on memory supply pins) pass. ``make ir-table`` gives 10.30 mV (1.64%) to
 a head's cells on VSS and 12.88 mV (2.04%) at 1.25 times the virus power
 against 18.90 mV. ``make ir-maps`` and ``make pictures`` drew the maps
 and pictures again. The QK^T window was not run again on this build.
+
+CI
+--
+
+``.ci/run`` passed from a clean clone at 15ad07f with an empty build
+folder and an empty HOME, in 5,613 s with ``CI_JOBS=8`` and
+``NUM_CORES=6``.

@@ -104,3 +104,4 @@ own-flat-15ad07f-SS,engine and heads flat,final,"commit 15ad07f build, flow's ex
 own-flat-15ad07f-signoff-rc,engine and heads flat,final,"commit 15ad07f build, sign-off's parasitics",861.84,27.7,0.0,46.4,,,,,engine-query-early.rst,"FAIL on port to head pins 320.8 ps (310) and spread 27.1 ps (25); insertion 519.7 ps, skew 64.3 ps; hold at FF +18.0 ps"
 trunk-trial-wide-15ad07f,engine,final (trial of 0.16 um trunk wires),"commit 15ad07f placement, scratch flow run",861.84,-14.7,,13.4,,,,,engine-query-early.rst,"far column 259.3 ps on the flow's extraction, 300.6 ps and pins 60 ps apart on sign-off's, which gives the wide wires a default wire's resistance; not kept"
 signoff-15ad07f-engine-head-rc,engine,"sign-off (slack and electrical, head views from sign-off's extraction)","commit 15ad07f build, make head-views-signoff-rc",861.84,39.4,,18.0,,,,,engine-query-early.rst,"PASS both; signoff run signoff/engine.toml --only slack,electrical -D head_views=build/head/views_signoff_rc"
+ci-15ad07f,both levels,continuous integration (.ci/run),"commit 15ad07f, clean clone, empty build, empty HOME",,,,,,,,,engine-query-early.rst,passed in 5613 s with CI_JOBS=8 NUM_CORES=6; engine mutants 3136 s
